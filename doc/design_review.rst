@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete
+cases through it: ordinary operation, limits and errors, and the budgets. Each
+row gives the failing case found in the plan, its severity, the fix now in the
+specification, and the test or run that must show it. A second reading of the
+plan added rows R-1 to R-3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``vec_valid`` shows word A and the sink holds ``vec_ready`` high. If
+       the output register's next state comes from a registered ready, A is
+       shown again and taken twice, or lost when ready falls. On ``req_`` a
+       duplicate or lost request pairs every later window with the wrong
+       request.
+     - high
+     - Valid, data and ready outputs come from flops. Each ready input drives
+       only its output register's load enable and the pop of the queue behind
+       it, in the same cycle.
+     - bench run with random ``req_ready`` and ``vec_ready`` every cycle,
+       counting every word exactly once
+   * - DR-2
+     - ``rst_n`` falls just after an edge. A synchronous-reset ``win_tready``
+       stays high one more cycle and the source retires a beat that the
+       writer's reset then drops. The queues can likewise complete a transfer
+       that they forget.
+     - high
+     - Each reset is synchronised for assertion and release. Port handshake
+       flops take the second stage on assertion and the fourth on release, so
+       a port closes before its logic enters reset and opens after it leaves.
+       Clock gates are held open during reset.
+     - bench runs that assert each reset alone at many offsets of a transfer
+       and make an access in the first cycle after the port reopens
+   * - DR-3
+     - A 46-beat window at a counted block boundary shifts every later block by
+       one beat and the level never completes. A 48-beat window shifts the
+       other way.
+     - medium
+     - A block closes at ``win_tlast`` or at its 47th beat. Other lengths are
+       flagged, and after a long block beats are dropped up to the next
+       ``win_tlast``.
+     - bench run with 46-beat, 48-beat and tlast-less windows in mid-level
+   * - DR-4
+     - The ring had no flow control, so an access in the first cycle after
+       ``ring_rst_n`` rises, or any packet during a ring reset, could be
+       neither held off nor served.
+     - medium
+     - ``ring_in_ready`` and ``ring_out_ready`` were added. The node holds
+       ``ring_in_ready`` low during reset and its release.
+     - bench run with a ring reset in mid-traffic and an access in the first
+       cycle after ``ring_in_ready`` rises
+   * - DR-5
+     - With the reference buffers at the west end, the reference data crosses
+       the worst cut twice, and over a bank only M6 runs west to east at about
+       10 usable tracks per um. With 18 um channels the cut ran at 86 to 99%.
+     - medium
+     - The reference buffers sit beside the rotator column. Tile-bus channels
+       of about 23 um, a spine of about 140 um and a die of about 600 x 250 um
+       bring the cut to 76 to 81%.
+     - global-route congestion of the top's trial placement, with the overflow
+       and the map around the rotator column in runs/
+   * - DR-6
+     - 24,000 cells at 0.11 um2 in a 102 x 51 um tile sit at 61 to 71% once
+       scan and the growth to routing are counted, not 58%.
+     - medium
+     - The tile is sized with 30% growth and its outline set from the trial
+       synthesis count, so that it places at 58%.
+     - tile trial synthesis and placement, with counts and utilization in
+       runs/
+   * - R-1
+     - After ``rst_n`` alone, windows requested before the reset arrive after
+       it and are taken as answers to the new bracket's requests, because
+       windows carry no tag. The vectors are wrong and unflagged.
+     - high
+     - The interface requires the fetch engine to discard every accepted
+       request and partial window while ``rst_n`` is low. The integration
+       notes repeat it for the fetch side.
+     - bench run with ``rst_n`` in mid-window and with requests outstanding,
+       whose fetch model discards them, followed by a bracket checked word by
+       word
+   * - R-2
+     - At full rate a short window's ``win_tlast`` arrives while the previous
+       block is still being searched. ``win_tready`` comes from a flop and
+       cannot refuse it, so two searches would share the tiles and the
+       correct block's vector would be lost or wrong.
+     - high
+     - A search starts at ``S(n) = max(L(n) + 4, S(n-1) + 64)``, so searches
+       never overlap. Only the short block's latency grows, and it is flagged.
+     - bench run with a short block right behind a well-formed one at full
+       rate
+   * - R-3
+     - A ``STATUS`` read crossing to the ``clk`` domain when ``rst_n`` is
+       asserted alone could be dropped with its handshake, and the ring
+       master would wait forever for its reply.
+     - medium
+     - Every served ring access returns exactly one reply. A read whose
+       ``clk`` domain is in reset, or enters reset before answering, gets a
+       reply with the error bit set and data 0.
+     - bench run with ``rst_n`` swept over the cycles of a status crossing,
+       and a read accepted while ``rst_n`` is low
+
+Smaller points taken into the specification: each bank set keeps its own slot
+index, a start while busy is refused and flagged, settings cross as held data
+from ring-side shadows, ``D`` is one more than the writer's write latency, the
+top's clock tree is balanced to the tile's Liberty insertion, and the tile's IR
+run is fed where the top's straps land on its M6.
