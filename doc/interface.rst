@@ -187,6 +187,7 @@ linear luma sample and its high 4 bits are ignored. A window is 47 beats:
      - window rows 0 to 30
      - 0 to 30 (pixel ``x`` in lane ``x``)
 
+Lanes 16 to 31 of a reference beat and lane 31 of a window beat are ignored.
 ``win_tlast`` is high on beat 46. Window row ``w`` holds the bracket pixels of
 row ``oy + w`` and columns ``ox`` to ``ox + 30``, where (``ox``, ``oy``) is
 the request's window origin. Pixels outside the frame are the fetch engine's
@@ -318,22 +319,22 @@ Registers
    * - 0x08
      - ``FRAME``
      - RW
-     - 0x3F3F
+     - 0x00003F3F
      - bits 5:0 level-0 width in blocks less one, bits 13:8 height less one
    * - 0x0C
      - ``REF_CONV``
      - RW
-     - 0x00FFF
+     - 0x00000FFF
      - bits 11:0 reference white level, bits 19:16 reference shift
    * - 0x10
      - ``BRACKET_CONV``
      - RW
-     - 0x00FFF
+     - 0x00000FFF
      - bits 11:0 bracket white level, bits 19:16 bracket shift
    * - 0x14
      - ``PENALTY``
      - RW
-     - 0x0FF
+     - 0x000000FF
      - bits 11:0 cost of an excluded pair
    * - 0x18
      - ``IDENT``

@@ -51,7 +51,7 @@ white level ``white`` and a shift ``s`` (0 to 15).
   ``min((v + 8) >> 4, 254)``.
 
 A white level of 0 excludes every pixel. A white level of 4095 excludes only
-code 4095.
+the sample 4095.
 
 Search
 ------

@@ -1,0 +1,425 @@
+#!/usr/bin/env python3
+"""Generate the testbench cases of Kabru-ME from the reference model."""
+
+import argparse
+import pathlib
+import random
+import sys
+
+CASES_ROOT = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(CASES_ROOT.parents[1] / "model"))
+
+import kabru_model as model  # noqa: E402
+
+SAMPLE_LIMIT = 4095
+MARGIN = 64                 # scene border around level 0 for moved content
+
+
+# IMAGE BUILDING
+def clip(value, low=0, high=SAMPLE_LIMIT):
+    return min(max(value, low), high)
+
+
+def blank(width, height, value=0):
+    return [[value] * width for _ in range(height)]
+
+
+def smooth_texture(rng, width, height, spacing, amplitude):
+    columns = width // spacing + 2
+    rows = height // spacing + 2
+    grid = [[rng.uniform(-amplitude, amplitude) for _ in range(columns)] for _ in range(rows)]
+
+    # bilinear between grid points
+    image = []
+    for y in range(height):
+        cell_y, weight_y = divmod(y, spacing)
+        weight_y /= spacing
+        row = []
+        for x in range(width):
+            cell_x, weight_x = divmod(x, spacing)
+            weight_x /= spacing
+            top = grid[cell_y][cell_x] * (1 - weight_x) + grid[cell_y][cell_x + 1] * weight_x
+            bottom = grid[cell_y + 1][cell_x] * (1 - weight_x) + grid[cell_y + 1][cell_x + 1] * weight_x
+            row.append(top * (1 - weight_y) + bottom * weight_y)
+        image.append(row)
+    return image
+
+
+def add_discs(rng, image, count, radius_range, level_range):
+    height = len(image)
+    width = len(image[0])
+    for _ in range(count):
+        cx = rng.randrange(width)
+        cy = rng.randrange(height)
+        radius = rng.randint(*radius_range)
+        level = rng.randint(*level_range)
+        for y in range(max(cy - radius, 0), min(cy + radius + 1, height)):
+            for x in range(max(cx - radius, 0), min(cx + radius + 1, width)):
+                if (x - cx) ** 2 + (y - cy) ** 2 <= radius * radius:
+                    image[y][x] = level
+
+
+def scene(rng, width, height, base, highlights):
+    """Return a textured scene with step edges and clipped highlights, in 12-bit samples."""
+    coarse = smooth_texture(rng, width, height, 32, 900)
+    fine = smooth_texture(rng, width, height, 8, 300)
+    image = [[base + c + f for c, f in zip(coarse_row, fine_row)] for coarse_row, fine_row in zip(coarse, fine)]
+
+    # step edges
+    for _ in range(width * height // 4000 + 3):
+        x0 = rng.randrange(width)
+        y0 = rng.randrange(height)
+        x1 = min(x0 + rng.randint(12, 60), width)
+        y1 = min(y0 + rng.randint(12, 60), height)
+        step = rng.choice((-1, 1)) * rng.randint(300, 900)
+        for y in range(y0, y1):
+            for x in range(x0, x1):
+                image[y][x] += step
+
+    image = [[clip(round(value)) for value in row] for row in image]
+    add_discs(rng, image, highlights, (2, 6), (SAMPLE_LIMIT, SAMPLE_LIMIT))
+    return image
+
+
+def move(canvas, width, height, motion):
+    """Sample a width x height frame from the scene so that the content moves by motion(x, y)."""
+    frame = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            vx, vy = motion(x, y)
+            row.append(canvas[MARGIN + y - vy][MARGIN + x - vx])
+        frame.append(row)
+    return frame
+
+
+def motion_field(global_motion, local_motions):
+    def motion(x, y):
+        vx, vy = global_motion
+        for x0, y0, x1, y1, extra_x, extra_y in local_motions:
+            if x0 <= x < x1 and y0 <= y < y1:
+                return vx + extra_x, vy + extra_y
+        return vx, vy
+    return motion
+
+
+STILL = motion_field((0, 0), [])
+
+
+def pad(image, width, height):
+    rows = [row + [row[-1]] * (width - len(row)) for row in image]
+    return rows + [list(rows[-1]) for _ in range(height - len(rows))]
+
+
+def box_average(image):
+    return [
+        [
+            (sum(image[4 * y + i][4 * x + j] for i in range(4) for j in range(4)) + 8) >> 4
+            for x in range(len(image[0]) // 4)
+        ]
+        for y in range(len(image) // 4)
+    ]
+
+
+def pyramid(level0, sizes):
+    """Return levels 0 to 2, each the rounded 4 x 4 box average of the finer one padded to its block grid."""
+    levels = [level0]
+    for width, height in sizes[1:]:
+        levels.append(pad(box_average(levels[-1]), model.BLOCK * width, model.BLOCK * height))
+    return levels
+
+
+def lattice_image(rng, width, height, basis, low, high):
+    """Return an image that repeats under every translation of the lattice spanned by basis."""
+    (a, b), (c, d) = basis
+    modulus = abs(a * d - b * c)
+    values = {}
+    image = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            coset = ((d * x - c * y) % modulus, (a * y - b * x) % modulus)
+            if coset not in values:
+                values[coset] = rng.randint(low, high)
+            row.append(values[coset])
+        image.append(row)
+    return image
+
+
+# CASES
+def workload():
+    rng = random.Random(1101)
+    settings = model.make_settings(8, 8, 3900, 0, 975, 2, 64)
+    sizes = model.level_sizes(settings.width, settings.height)
+    width = model.BLOCK * settings.width
+    height = model.BLOCK * settings.height
+
+    canvas = scene(rng, width + 2 * MARGIN, height + 2 * MARGIN, 1700, 14)
+    motion = motion_field((37, -22), [
+        (32, 80, 64, 112, 5, 3),
+        (80, 16, 112, 48, -4, 6),
+        (0, 0, 32, 32, 3, -4),
+        (96, 96, 128, 128, -6, -5),
+    ])
+    reference = move(canvas, width, height, STILL)
+
+    # bracket two stops darker, with sensor noise
+    bracket = [
+        [clip(sample + rng.randint(-12, 12)) >> 2 for sample in row]
+        for row in move(canvas, width, height, motion)
+    ]
+    return settings, pyramid(reference, sizes), pyramid(bracket, sizes)
+
+
+def small():
+    rng = random.Random(2203)
+    settings = model.make_settings(5, 3, 1950, 1, 3800, 0, 200)
+    sizes = model.level_sizes(settings.width, settings.height)
+    width = model.BLOCK * settings.width
+    height = model.BLOCK * settings.height
+
+    canvas = scene(rng, width + 2 * MARGIN, height + 2 * MARGIN, 2000, 6)
+    motion = motion_field((-6, 9), [(48, 16, 80, 48, 4, -3)])
+
+    # reference one stop darker
+    reference = [[sample >> 1 for sample in row] for row in move(canvas, width, height, STILL)]
+    bracket = [[clip(sample + rng.randint(-8, 8)) for sample in row] for row in move(canvas, width, height, motion)]
+    return settings, pyramid(reference, sizes), pyramid(bracket, sizes)
+
+
+def white0():
+    rng = random.Random(3307)
+    settings = model.make_settings(4, 6, 4000, 0, 0, 3, 300)
+    sizes = model.level_sizes(settings.width, settings.height)
+    width = model.BLOCK * settings.width
+    height = model.BLOCK * settings.height
+
+    canvas = scene(rng, width + 2 * MARGIN, height + 2 * MARGIN, 1800, 6)
+    reference = move(canvas, width, height, STILL)
+    bracket = [[sample >> 3 for sample in row] for row in move(canvas, width, height, motion_field((5, 2), []))]
+    return settings, pyramid(reference, sizes), pyramid(bracket, sizes)
+
+
+def speckles(rng, width, height):
+    """Return a scene of zero background, blobs of random nonzero samples and white specks."""
+    texture = smooth_texture(rng, width, height, 8, 1000)
+    image = [[rng.randint(1, SAMPLE_LIMIT - 1) if value > 250 else 0 for value in row] for row in texture]
+    for _ in range(width * height // 60):
+        image[rng.randrange(height)][rng.randrange(width)] = SAMPLE_LIMIT
+    add_discs(rng, image, 2, (6, 10), (SAMPLE_LIMIT, SAMPLE_LIMIT))
+    return image
+
+
+def extremes():
+    rng = random.Random(4409)
+    settings = model.make_settings(6, 5, SAMPLE_LIMIT, 15, SAMPLE_LIMIT, 15, SAMPLE_LIMIT)
+    sizes = model.level_sizes(settings.width, settings.height)
+
+    # levels drawn separately, since averaging would remove the zero and white codes
+    reference_levels = []
+    bracket_levels = []
+    for level, motion in zip(range(3), ((6, -5), (2, -1), (1, 0))):
+        width = model.BLOCK * sizes[level][0]
+        height = model.BLOCK * sizes[level][1]
+        canvas = speckles(rng, width + 2 * MARGIN, height + 2 * MARGIN)
+        reference_levels.append(move(canvas, width, height, STILL))
+        bracket_levels.append(move(canvas, width, height, motion_field(motion, [])))
+    return settings, reference_levels, bracket_levels
+
+
+def flat():
+    settings = model.make_settings(3, 2, SAMPLE_LIMIT, 0, SAMPLE_LIMIT, 1, 255)
+    sizes = model.level_sizes(settings.width, settings.height)
+
+    # 1000 at shift 0 and 500 at shift 1 both convert to code 63
+    reference_levels = [blank(model.BLOCK * w, model.BLOCK * h, 1000) for w, h in sizes]
+    bracket_levels = [blank(model.BLOCK * w, model.BLOCK * h, 500) for w, h in sizes]
+    return settings, reference_levels, bracket_levels
+
+
+# Offsets whose lattice partners fall in other passes, tiles or lanes. Under the
+# basis (15, -1), (8, -8) the pairs (-8, -7) and (7, -8), and (7, -2) and (-8, -1),
+# are won by the later pass, which a pass-order reduction gets wrong.
+TIE_TARGETS = [(-8, -7), (7, -2), (-8, 0), (-5, 3), (-8, -8), (-2, -3), (3, 1), (-6, 5)]
+TIE_BASES = {
+    "upper": ((15, -1), (8, -8)),
+    "lower": ((5, 0), (0, 6)),
+    "level1": ((6, 1), (-2, 5)),
+}
+
+
+def ties():
+    rng = random.Random(5501)
+    settings = model.make_settings(8, 8, SAMPLE_LIMIT, 0, SAMPLE_LIMIT, 0, 128)
+    sizes = model.level_sizes(settings.width, settings.height)
+
+    # bracket levels that repeat under small translations
+    brackets = [None, None, None]
+    width, height = (model.BLOCK * size for size in sizes[0])
+    brackets[0] = (
+        lattice_image(rng, width, height // 2, TIE_BASES["upper"], 0, SAMPLE_LIMIT - 1)
+        + lattice_image(rng, width, height // 2, TIE_BASES["lower"], 0, SAMPLE_LIMIT - 1)
+    )
+    width, height = (model.BLOCK * size for size in sizes[1])
+    brackets[1] = lattice_image(rng, width, height, TIE_BASES["level1"], 0, SAMPLE_LIMIT - 1)
+    width, height = (model.BLOCK * size for size in sizes[2])
+    brackets[2] = [[rng.randint(0, SAMPLE_LIMIT - 1) for _ in range(width)] for _ in range(height)]
+
+    # reference blocks copied from the bracket at a chosen offset, every other one with noise
+    references = [None, None, None]
+    parents = None
+    for level in model.LEVELS:
+        width, height = sizes[level]
+        bracket = brackets[level]
+        reference = blank(model.BLOCK * width, model.BLOCK * height)
+        for by in range(height):
+            for bx in range(width):
+                parent = (0, 0) if parents is None else parents[(bx >> 2, by >> 2)]
+                block = by * width + bx
+                target = TIE_TARGETS[block % len(TIE_TARGETS)] if level == 0 else (0, 0)
+                shift_x = 4 * parent[0] + target[0]
+                shift_y = 4 * parent[1] + target[1]
+                noise = 20 if block % 2 else 0
+                for y in range(model.BLOCK * by, model.BLOCK * (by + 1)):
+                    row = bracket[clip(y + shift_y, 0, len(bracket) - 1)]
+                    for x in range(model.BLOCK * bx, model.BLOCK * (bx + 1)):
+                        sample = row[clip(x + shift_x, 0, len(row) - 1)]
+                        reference[y][x] = clip(sample + rng.randint(-noise, noise), 0, SAMPLE_LIMIT - 1)
+        references[level] = reference
+        _, parents = model.run_level(settings, level, reference, bracket, parents)
+    return settings, references, brackets
+
+
+CASES = {
+    "workload": workload,
+    "small": small,
+    "white0": white0,
+    "extremes": extremes,
+    "flat": flat,
+    "ties": ties,
+}
+
+
+# CHECKS
+class CaseError(Exception):
+    pass
+
+
+def tie_kinds(costs):
+    """Return the ways in which the lowest cost is shared, or None if one candidate holds it."""
+    lowest = min(costs)
+    tied = [index for index, cost in enumerate(costs) if cost == lowest]
+    if len(tied) < 2:
+        return None
+
+    places = []
+    for index in tied:
+        row, column = divmod(index, model.OFFSETS)
+        places.append((row // 8, column // 8, row % 8, column % 8))  # g, k, tile, lane
+    passes = {(g, k) for g, k, _, _ in places}
+    return {
+        "passes": len(passes) > 1,
+        "tiles": any(len({t for g, k, t, _ in places if (g, k) == p}) > 1 for p in passes),
+        "lanes": len({(g, k, t) for g, k, t, _ in places}) < len(places),
+        "pass order": min(places) != min(places, key=lambda place: (place[0], place[2], place[1], place[3])),
+    }
+
+
+def summarize(name, settings, reference_levels, bracket_levels, results):
+    sizes = model.level_sizes(settings.width, settings.height)
+    counts = {level: sum(1 for result in results if result.level == level) for level in model.LEVELS}
+    moved = {level: sum(1 for result in results if result.level == level and result.vector != (0, 0)) for level in model.LEVELS}
+    kinds = [kind for kind in (tie_kinds(result.costs) for result in results) if kind]
+    saturated = sum(result.costs.count(model.COST_LIMIT) for result in results)
+    excluded_reference = sum(
+        model.convert(sample, settings.reference_white, settings.reference_shift) == model.EXCLUDED
+        for row in reference_levels[0] for sample in row
+    )
+    excluded_bracket = sum(
+        model.convert(sample, settings.bracket_white, settings.bracket_shift) == model.EXCLUDED
+        for row in bracket_levels[0] for sample in row
+    )
+
+    # word fields read back as written
+    for result in results:
+        request = model.unpack_request(result.request)
+        vector = model.unpack_vector(result.word)
+        if (request["origin_x"], request["origin_y"]) != result.origin:
+            raise CaseError(f"{name}: origin {result.origin} does not fit the request word")
+        if (vector["vector_x"], vector["vector_y"], vector["cost"]) != (*result.vector, result.cost):
+            raise CaseError(f"{name}: vector {result.vector} does not fit the vector word")
+
+    checks = {
+        "workload": all(moved.values()) and excluded_reference > 0 and excluded_bracket > 0
+        and any(result.offset != (0, 0) for result in results if result.level < 2),
+        "white0": all(result.costs == [model.COST_LIMIT] * model.CANDIDATES for result in results),
+        "flat": all(result.costs == [0] * model.CANDIDATES for result in results),
+        "extremes": saturated > 0 and excluded_reference > 0 and excluded_bracket > 0,
+        "ties": len(kinds) >= 4 and any(kind["pass order"] for kind in kinds),
+    }
+    if not checks.get(name, True):
+        raise CaseError(f"{name}: generated data lacks the property the case is for")
+
+    return (
+        f"{name}: {settings.width}x{settings.height} blocks at level 0, "
+        f"{len(results)} searches ({counts[2]}+{counts[1]}+{counts[0]}), "
+        f"moved {moved[2]}/{moved[1]}/{moved[0]} at levels 2/1/0, "
+        f"excluded level-0 pixels {excluded_reference} reference {excluded_bracket} bracket, "
+        f"{saturated} saturated candidates, "
+        f"{len(kinds)} tied "
+        f"({sum(kind['passes'] for kind in kinds)} across passes, "
+        f"{sum(kind['tiles'] for kind in kinds)} across tiles, "
+        f"{sum(kind['lanes'] for kind in kinds)} across lanes, "
+        f"{sum(kind['pass order'] for kind in kinds)} against pass order); "
+        f"sizes {' '.join(f'{w}x{h}' for w, h in sizes)}"
+    )
+
+
+# OUTPUT
+# The testbench builds each window from the level images below. A window pixel
+# outside the level image takes the nearest edge pixel (coordinates clamped into
+# the image), as kabru_model.fetch_window does, and the reference block of
+# (bx, by) is pixels 16 bx to 16 bx + 15, 16 by to 16 by + 15 of the reference image.
+def write_lines(path, lines):
+    path.write_text("".join(f"{line}\n" for line in lines))
+
+
+def write_image(path, image):
+    write_lines(path, (f"{sample:03x}" for row in image for sample in row))
+
+
+def generate_case(name, folder):
+    settings, reference_levels, bracket_levels = CASES[name]()
+    results = model.run_bracket(settings, reference_levels, bracket_levels)
+    sizes = model.level_sizes(settings.width, settings.height)
+    summary = summarize(name, settings, reference_levels, bracket_levels, results)
+
+    folder.mkdir(parents=True, exist_ok=True)
+    write_lines(folder / "settings.hex", (f"{value:08x}" for value in settings.registers()))
+    for level in range(3):
+        write_image(folder / f"ref_l{level}.hex", reference_levels[level])
+        write_image(folder / f"brk_l{level}.hex", bracket_levels[level])
+    write_lines(folder / "requests.hex", (f"{result.request:016x}" for result in results))
+    write_lines(folder / "vectors.hex", (f"{result.word:016x}" for result in results))
+    write_lines(folder / "sizes.hex", (f"{w:02x}{h:02x}" for w, h in sizes))
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--output", type=pathlib.Path, default=CASES_ROOT, help="folder that receives one folder per case")
+    parser.add_argument("cases", nargs="*", metavar="CASE", help=f"cases to generate, all by default ({', '.join(CASES)})")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.cases if name not in CASES]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+
+    for name in arguments.cases or CASES:
+        try:
+            print(generate_case(name, arguments.output / name))
+        except CaseError as error:
+            sys.exit(str(error))
+
+
+if __name__ == "__main__":
+    main()
