@@ -1,0 +1,225 @@
+// Window port, framing and pixel conversion into the bank sets.
+module kabru_window_writer
+  import kabru_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    port_rst_n,
+  input  logic                    scan_en,
+
+  // SETTINGS
+  input  logic                    start,
+  input  logic [11:0]             reference_white,
+  input  logic [3:0]              reference_shift,
+  input  logic [11:0]             bracket_white,
+  input  logic [3:0]              bracket_shift,
+
+  // WINDOW PORT
+  input  logic [511:0]            win_tdata,
+  input  logic                    win_tvalid,
+  input  logic                    win_tlast,
+  output logic                    win_tready,
+
+  // HOLD-OFF CONDITIONS
+  input  logic                    waiting_one,      // exactly one issued request has no window
+  input  logic                    waiting_many,     // two or more
+  input  logic                    late_ok,          // a 47th beat may be taken next cycle
+  input  logic [1:0]              release_set,
+  input  logic                    vector_room,      // the vector queue can take one more block
+  input  logic                    vector_room_two,  // and one after that
+
+  // BLOCKS
+  output logic                    block_accepted,
+  output logic                    block_closed,
+  output logic                    block_set,
+  output logic [3:0]              block_slot,
+  output logic                    block_error,
+
+  // WRITES
+  output logic [1:0]              reference_write,
+  output logic [7:0]              reference_address,
+  output logic [2*BANKS-1:0]      bank_write,       // bank b of set s at bit 8 s + b
+  output logic [5:0]              bank_address,
+  output logic [8*WINDOW-1:0]     write_data
+);
+
+  localparam int LAST_BEAT = BEATS - 1;
+
+  // BEAT STATE
+  logic [5:0] beat;             // index of the next beat in its block
+  logic       dropping;         // discarding the tail of a long window
+  logic       set_select;       // set of the next block
+  logic [3:0] slot [2];
+  logic [1:0] set_busy;         // set holds a block whose search has not issued its last read
+  logic       open_set;
+  logic [3:0] open_slot;
+
+  logic       accept;
+  logic       capture;
+  logic       first_beat;
+  logic       last_beat;
+  logic       opening;
+  logic       closing;
+  logic       current_set;
+  logic [3:0] current_slot;
+
+  assign accept = win_tvalid && win_tready;
+  assign capture = accept && !dropping;
+  assign first_beat = beat == 6'd0;
+  assign last_beat = beat == 6'(LAST_BEAT);
+  assign opening = capture && first_beat;
+  assign closing = capture && (win_tlast || last_beat);
+  assign current_set = first_beat ? set_select : open_set;
+  assign current_slot = first_beat ? slot[set_select] : open_slot;
+
+  assign block_accepted = opening;
+  assign block_closed = closing;
+  assign block_set = current_set;
+  assign block_slot = current_slot;
+  assign block_error = !(last_beat && win_tlast);
+
+  logic [5:0] next_beat;
+  logic       next_dropping;
+
+  always_comb begin
+    next_beat = beat;
+    next_dropping = dropping;
+    if (accept && dropping) begin
+      next_dropping = !win_tlast;
+    end else if (closing) begin
+      next_beat = 6'd0;
+      next_dropping = !win_tlast;
+    end else if (accept) begin
+      next_beat = beat + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat       <= 6'd0;
+      dropping   <= 1'b0;
+      set_select <= 1'b0;
+      slot[0]    <= 4'd0;
+      slot[1]    <= 4'd0;
+      set_busy   <= 2'b00;
+      open_set   <= 1'b0;
+      open_slot  <= 4'd0;
+    end else begin
+      beat     <= next_beat;
+      dropping <= next_dropping;
+      set_busy <= (set_busy & ~release_set) | ({opening && set_select, opening && !set_select});
+      if (opening) begin
+        set_select       <= !set_select;
+        slot[set_select] <= slot[set_select] + 4'd1;
+        open_set         <= set_select;
+        open_slot        <= slot[set_select];
+      end else if (start) begin
+        set_select <= 1'b0;
+      end
+    end
+  end
+
+  // READY
+  // win_tready is a register, so every rule is applied to the state that the
+  // next cycle will have. Requests taken this cycle are left out on purpose,
+  // because req_ready may only steer its own port.
+  logic next_set;
+  logic first_ok;
+  logic waiting_ok;
+  logic ready_next;
+
+  assign next_set = opening ? !set_select : set_select;
+  assign first_ok = !set_busy[next_set] && (opening ? vector_room_two : vector_room);
+  assign waiting_ok = waiting_many || (waiting_one && !closing);
+  assign ready_next = waiting_ok
+                   && (next_dropping
+                       || ((next_beat != 6'd0 || first_ok)
+                           && (next_beat != 6'(LAST_BEAT) || late_ok)));
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      win_tready <= 1'b0;
+    end else begin
+      win_tready <= ready_next;
+    end
+  end
+
+  // INPUT REGISTER
+  logic                 beat_valid;
+  logic                 beat_reference;
+  logic [4:0]           beat_row;
+  logic                 beat_set;
+  logic [3:0]           beat_slot;
+  logic [11:0]          beat_white;
+  logic [3:0]           beat_shift;
+  logic [12*WINDOW-1:0] beat_samples;
+  logic                 input_clk;
+
+  kabru_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (capture || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= capture;
+    end
+  end
+
+  always_ff @(posedge input_clk) begin
+    beat_reference <= beat < 6'(REFERENCE_ROWS);
+    beat_row       <= beat < 6'(REFERENCE_ROWS) ? beat[4:0] : 5'(beat - 6'(REFERENCE_ROWS));
+    beat_set       <= current_set;
+    beat_slot      <= current_slot;
+    beat_white     <= beat < 6'(REFERENCE_ROWS) ? reference_white : bracket_white;
+    beat_shift     <= beat < 6'(REFERENCE_ROWS) ? reference_shift : bracket_shift;
+    for (int lane = 0; lane < WINDOW; lane++) begin
+      beat_samples[12*lane +: 12] <= win_tdata[16*lane +: 12];
+    end
+  end
+
+  // CONVERSION
+  logic [8*WINDOW-1:0] codes;
+
+  for (genvar lane = 0; lane < WINDOW; lane++) begin : g_lane
+    kabru_pixel_convert u_convert (
+      .sample (beat_samples[12*lane +: 12]),
+      .white  (beat_white),
+      .shift  (beat_shift),
+      .code   (codes[8*lane +: 8])
+    );
+  end
+
+  // WRITE REGISTER AND COMMANDS
+  // The register drives the write data of all eighteen macros. The commands go
+  // to the macro wrappers' own input registers in the same cycle.
+  logic write_clk;
+
+  kabru_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (beat_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data <= codes;
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      reference_write[s] = beat_valid && beat_reference && beat_set == s[0];
+      for (int b = 0; b < BANKS; b++) begin
+        bank_write[BANKS*s+b] = beat_valid && !beat_reference && beat_set == s[0] && beat_row[2:0] == b[2:0];
+      end
+    end
+  end
+
+  assign reference_address = {beat_slot, beat_row[3:0]};
+  assign bank_address = {beat_slot, beat_row[4:3]};
+
+endmodule
