@@ -292,6 +292,37 @@ cycles of its synchroniser's release, and while the node holds a packet it
 cannot pass on. The node serves one access at a time. Packets are never
 dropped or duplicated by the node.
 
+Node timing
+-----------
+
+The node holds one packet at a time, and ``ring_in_ready`` is high only
+while it is empty and out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - access
+     - reply
+   * - pass-through packet, or a register other than ``STATUS`` and ``START``
+     - leaves in the cycle after acceptance, so the node passes at most one
+       packet every two ``ring_clk`` cycles
+   * - ``CONTROL`` write with ``START`` set
+     - leaves once the start request has been raised toward the ``clk``
+       domain (the second cycle, or after the previous start handshake has
+       finished)
+   * - ``STATUS`` read
+     - about four ``ring_clk`` cycles after acceptance, with ``clk`` at 1 GHz
+
+A ``START`` seen while the ``clk`` reset flag is up, or when the flag rises
+while the ``START`` is held, gets an error reply with the written data and
+starts nothing. A ``STATUS`` read fails if the node sees the ``clk`` reset
+flag at any edge from acceptance to the edge that loads the reply. A reset
+that falls within the flag's synchroniser delay of that edge may go unseen,
+and the reply then carries the sample taken before the reset. A ``START``
+accepted within that delay of a ``clk`` reset may be lost with an ordinary
+reply, but it never starts a bracket late. ``ring_rst_n`` discards the held
+access and any reply in the output register.
+
 Registers
 ---------
 
@@ -341,6 +372,10 @@ Registers
      - R
      - 0x4B4D0008
      - constant, with ``LANES`` in bits 7:0
+
+Unaligned addresses and addresses 0x1C to 0xFC do not exist. Reserved bits
+are ignored on a write and read back as 0. ``CONTROL`` written with bit 0
+clear does nothing and gets an ordinary reply.
 
 ``FRAME``, ``REF_CONV``, ``BRACKET_CONV`` and ``PENALTY`` are shadow
 registers in the ring domain. Reads return the shadow. A start copies all of

@@ -283,7 +283,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is taken through a
 reset synchroniser of four flip-flops for both assertion and release, since no
-ASAP7 scan flop has an asynchronous reset. Every register has a synchronous
+ASAP7 scan flop has an asynchronous reset. The raw reset enters the first
+stage only, and assertion shifts down the chain like release, so that the
+stages fall on successive edges. Every register has a synchronous
 reset or none. The clocks must run while a reset lasts. ``scan_mode`` bypasses
 the synchronisers.
 
@@ -292,7 +294,10 @@ the synchronisers.
   ``vec_valid``, ``ring_in_ready``, ``ring_out_valid``) are reset while the
   second or the fourth stage is low. A port therefore closes one cycle before
   the logic behind it enters reset and opens one cycle after it leaves.
-- A clock gate is held open while its domain is in reset.
+- A clock gate is held open while its domain is in reset. Registers that
+  hold data for the other domain (the settings copy and the status sample)
+  use plain load enables instead of gates, so that they never move while the
+  other side may read them.
 
 Work in flight in the domain is discarded. After ``rst_n`` alone the engine
 is idle with empty queues and cleared sticky flags, the ring shadows keep
@@ -320,7 +325,7 @@ Minimum lengths, with both clocks running:
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (40 ns)
      - the synchroniser's four stages, which also cover the ``clk`` side's
-       flag synchroniser many times over
+       flag synchroniser for any ``clk`` period up to 13 ns (both modes)
 
 A start during the cycles in which either reset is being released may be
 lost, since the node holds ``ring_in_ready`` low until the release completes.
