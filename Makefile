@@ -1,0 +1,88 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := $(CURDIR)/build
+PYTHON ?= python3
+
+export FLOW_HOME
+
+# The platform overwrites DONT_USE_CELLS from a design config, so the list
+# goes on the command line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+# ABC takes SLVT wherever it is no larger, which put a third of the cells in
+# it. Synthesis maps without it, and repair uses it only where a path needs it.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+.PHONY: all
+all: tile-place
+
+# ONE LEVEL OF THE FLOW
+# $(1) design, $(2) its folder under flow/
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports OBJECTS_DIR=$(BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES)
+
+# A stage runs when the digest of its settings and inputs differs from the
+# one stored after its last run, whatever the files' dates.
+# $(1) design, $(2) folder, $(3) stage, $(4) flow stages whose settings count,
+# $(5) stage before, $(6) extra inputs, $(7) flow targets, $(8) dont-use list
+define stage
+	@if $(PYTHON) flow/common/stamp.py $(BUILD)/$(1)/stamps/$(3) \
+	    $(foreach name,$(4),--stage $(name)) --config flow/$(2)/config.mk \
+	    $(if $(5),--previous $(BUILD)/$(1)/stamps/$(5)) --inputs $(6) -- \
+	    $(call orfs,$(1),$(2)) 'DONT_USE_CELLS=$(8)'; then \
+	  echo "$(1) $(3) is up to date"; \
+	else \
+	  $(call orfs,$(1),$(2)) 'DONT_USE_CELLS=$(8)' $(7) && \
+	  mv $(BUILD)/$(1)/stamps/$(3).new $(BUILD)/$(1)/stamps/$(3); \
+	fi
+endef
+
+# $(1) target prefix, $(2) design, $(3) folder. A script that a hook sources
+# is named in $(1)_STAGE_inputs, since no setting points at it.
+define level
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-clean
+
+# Sign-off reads the synthesised netlist as 1_synth.v.
+$(1)-synth:
+	$$(call stage,$(2),$(3),synth,synth,,$$($(1)_synth_inputs),do-yosys-canonicalize do-yosys do-1_synth,$$(SYNTH_DONT_USE))
+	@cp $(BUILD)/$(2)/results/1_2_yosys.v $(BUILD)/$(2)/results/1_synth.v
+
+$(1)-floorplan: $(1)-synth
+	$$(call stage,$(2),$(3),floorplan,floorplan,synth,$$($(1)_floorplan_inputs),do-floorplan,$$(DONT_USE))
+
+$(1)-place: $(1)-floorplan
+	$$(call stage,$(2),$(3),place,place,floorplan,$$($(1)_place_inputs),do-place,$$(DONT_USE))
+
+$(1)-cts: $(1)-place
+	$$(call stage,$(2),$(3),cts,cts,place,$$($(1)_cts_inputs),do-cts,$$(DONT_USE))
+
+$(1)-grt: $(1)-cts
+	$$(call stage,$(2),$(3),grt,grt,cts,$$($(1)_grt_inputs),do-5_1_grt,$$(DONT_USE))
+
+$(1)-route: $(1)-grt
+	$$(call stage,$(2),$(3),route,route,grt,$$($(1)_route_inputs),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$(DONT_USE))
+
+$(1)-final: $(1)-route
+	$$(call stage,$(2),$(3),final,final,route,$$($(1)_final_inputs),do-finish do-gds,$$(DONT_USE))
+
+$(1)-clean:
+	rm -rf $(BUILD)/$(2)
+endef
+
+tile_floorplan_inputs := flow/common/scan_swap.tcl
+
+$(eval $(call level,tile,kabru_tile,tile))
+$(eval $(call level,top,kabru_me,top))
+
+# TILE CHECKS
+.PHONY: tile-check tile-picture
+
+tile-check: tile-place
+	openroad -exit -no_splash -no_init flow/check_floorplan.tcl
+
+tile-picture: tile-place
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_tile/results/3_3_place_gp.odb \
+	  PICTURE_PNG=$(BUILD)/kabru_tile/global_place.png openroad -no_splash -gui -exit flow/common/picture.tcl

@@ -1,0 +1,63 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+RTL := $(PROJECT_ROOT)/rtl
+
+export PLATFORM = asap7
+export DESIGN_NAME = kabru_me
+export DESIGN_NICKNAME = kabru_me
+
+# HARDENED TILE
+# The tile's own views replace the provisional ones as soon as they exist.
+TILE_VIEWS := $(PROJECT_ROOT)/build/kabru_tile/views
+ifeq ($(wildcard $(TILE_VIEWS)/kabru_tile.lef),)
+  TILE_VIEWS := $(PROJECT_ROOT)/build/kabru_me/provisional
+endif
+
+# SRAMS
+SRAMS = fakeram7_64x256 fakeram_256x128 fakeram_256x64
+SRAM_LIBS = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
+
+export ADDITIONAL_LEFS = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TILE_VIEWS)/kabru_tile.lef
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/kabru_tile_slow.lib
+
+# SYNTHESIS
+# The tile is a Liberty cell here, so its RTL stays out.
+export VERILOG_FILES = $(RTL)/kabru_pkg.sv \
+                       $(filter-out %/kabru_pkg.sv %/kabru_tile.sv %/kabru_tile_lane.sv %/kabru_tile_select.sv %/kabru_tile_tree.sv, \
+                         $(sort $(wildcard $(RTL)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TOP_FLOW)/kabru_me.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# CORNERS
+# The SRAMs have one typical view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/kabru_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/kabru_tile_fast.lib
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# FLOORPLAN
+# 982 rows hold two tile rows and a 139.9 um spine. The core's centre is the
+# die's, so the rotator column and the clock pin sit in the middle.
+export DIE_AREA = 0 0 600 267.3
+export CORE_AREA = 1.08 1.08 598.92 266.22
+export MAX_ROUTING_LAYER = M7
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# SCAN
+export SCAN_ENABLE = scan_en
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.50

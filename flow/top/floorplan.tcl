@@ -1,0 +1,156 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+
+proc macros_of {master_name count} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != $count} {
+    error "expected $count instances of $master_name, found [llength $found]"
+  }
+  return $found
+}
+
+# Set, bank, level and tile numbers come from the hierarchical name, whatever
+# the separators and brackets that synthesis left in it.
+proc index_in {inst word} {
+  if {![regexp -nocase "${word}\[^0-9a-z\]{0,3}(\[0-9\]+)" [$inst getName] -> index]} {
+    error "no $word number in [$inst getName]"
+  }
+  return $index
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+proc reserve {x1 y1 x2 y2 density} {
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  $blockage setMaxDensity $density
+}
+
+# CORE
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set centre [expr {($core_left + $core_right) / 2}]
+
+# TILES
+# Four tiles in R0 along the south edge and four in MX along the north edge,
+# so that every tile's pins face the spine.
+lassign [size_of kabru_tile] tile_width tile_height
+set tile_gap 12.0
+set row_left [expr {$centre - (4 * $tile_width + 3 * $tile_gap) / 2}]
+if {$row_left < $core_left} {
+  error "four tiles with 12 um channels need [expr {4 * $tile_width + 3 * $tile_gap}] um of core width"
+}
+
+foreach tile [macros_of kabru_tile 8] {
+  set t [index_in $tile tile]
+  set x [expr {$row_left + ($t % 4) * ($tile_width + $tile_gap)}]
+  if {$t < 4} {
+    place $tile $x $core_bottom R0
+  } else {
+    place $tile $x [expr {$core_top - $tile_height}] MX
+  }
+}
+
+# SPINE
+# The two bank rows abut in the middle of the spine, and what is left above
+# and below them is the macro-free channel for the tile buses.
+lassign [size_of fakeram7_64x256] bank_width bank_height
+set spine_bottom [expr {$core_bottom + $tile_height}]
+set spine_top [expr {$core_top - $tile_height}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set channel [expr {($spine_top - $spine_bottom) / 2 - $bank_height}]
+if {$channel < 20.0} {
+  error "tile-bus channels of [format %.2f $channel] um are below 20 um"
+}
+puts [format "Spine %.2f um, tile-bus channels %.2f um" [expr {$spine_top - $spine_bottom}] $channel]
+
+# ROTATOR COLUMN
+# The column holds the read registers, the reference register and the
+# rotator, with the reference buffers on either side facing into it.
+set rotator_width 40.0
+set rotator_left [expr {$centre - $rotator_width / 2}]
+set rotator_right [expr {$centre + $rotator_width / 2}]
+lassign [size_of fakeram_256x128] reference_width reference_height
+set reference_bottom [expr {$spine_middle - $reference_height / 2}]
+
+foreach reference [macros_of fakeram_256x128 2] {
+  if {[index_in $reference set] == 0} {
+    place $reference [expr {$rotator_left - $reference_width}] $reference_bottom MY
+  } else {
+    place $reference $rotator_right $reference_bottom R0
+  }
+}
+
+# BANK PAIRS
+# Bank b of set 0 (MY) faces bank b of set 1 (R0) across the pair channel, so
+# that both pin edges line it. Pairs 0 to 3 sit west of the rotator column and
+# 4 to 7 east, two pairs to a column.
+set pair_channel 12.0
+set column_gap 10.0
+set reference_gap 2.0
+set pair_width [expr {2 * $bank_width + $pair_channel}]
+set inner_west [expr {$rotator_left - $reference_width - $reference_gap - $pair_width}]
+set inner_east [expr {$rotator_right + $reference_width + $reference_gap}]
+set column_left [list \
+  [expr {$inner_west - $column_gap - $pair_width}] \
+  $inner_west \
+  $inner_east \
+  [expr {$inner_east + $pair_width + $column_gap}]]
+set bank_bottom [expr {$spine_middle - $bank_height}]
+
+foreach bank [macros_of fakeram7_64x256 16] {
+  set b [index_in $bank bank]
+  set left [lindex $column_left [expr {$b / 2}]]
+  set y [expr {$bank_bottom + ($b % 2) * $bank_height}]
+  if {[index_in $bank set] == 0} {
+    place $bank $left $y MY
+  } else {
+    place $bank [expr {$left + $bank_width + $pair_channel}] $y R0
+  }
+}
+
+# VECTOR FIELDS
+# Level 2 above level 1, pins facing west to the sequencer, clear of the east
+# pins so that the port registers can sit at the edge.
+lassign [size_of fakeram_256x64] field_width field_height
+set field_left [expr {$core_right - 24.0 - $field_width}]
+
+foreach field [macros_of fakeram_256x64 2] {
+  if {[index_in $field field] == 2} {
+    place $field $field_left $spine_middle R0
+  } else {
+    place $field $field_left [expr {$spine_middle - $field_height}] R0
+  }
+}
+
+# HOLD BUFFER ROOM
+# Every SRAM input needs about five hold buffers on the pin edge. Global
+# placement may fill these strips only to 40%, so that the buffers still fit
+# after the tree is built.
+foreach left $column_left {
+  reserve [expr {$left + $bank_width}] $bank_bottom [expr {$left + $bank_width + $pair_channel}] \
+    [expr {$bank_bottom + 2 * $bank_height}] 40
+}
+set reference_top [expr {$reference_bottom + $reference_height}]
+reserve $rotator_left $reference_bottom [expr {$rotator_left + 3.0}] $reference_top 40
+reserve [expr {$rotator_right - 3.0}] $reference_bottom $rotator_right $reference_top 40
