@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, named by its record.
+Slack figures are the flow's own, at the slow corner for setup and the fast
+corner for hold, unless the row says sign-off. Areas are standard-cell area
+without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - tile_trial, outline A
+     - kabru_tile
+     - global route
+     - not kept
+     - 
+     - 
+     - 0
+     - not run
+     - 3,511 (47.5% of 7,352)
+   * - tile_trial, outline B
+     - kabru_tile
+     - placement
+     - +81.2
+     - 0
+     - +4.7
+     - 
+     - 
+     - 3,348
+   * - tile_trial, outline B
+     - kabru_tile
+     - clock tree
+     - +2.1
+     - 0
+     - +9.6
+     - 
+     - 
+     - 3,508
+   * - tile_trial, outline B
+     - kabru_tile
+     - global route
+     - +0.98
+     - 0
+     - +10.0
+     - 0
+     - not run
+     - 3,512
