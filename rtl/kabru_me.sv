@@ -293,8 +293,7 @@ module kabru_me
   logic [BANKS*6-1:0]   bank_read_address;
   logic [7:0]           reference_read_address;
   logic                 cut_valid;
-  logic                 cut_set;
-  logic                 cut_segment;
+  logic [3:0]           cut_source;
   logic [3:0]           cut_row;
   logic [27:0]          result_tag;
   logic                 result_error;
@@ -314,8 +313,7 @@ module kabru_me
     .bank_address      (bank_read_address),
     .reference_address (reference_read_address),
     .cut_valid         (cut_valid),
-    .cut_set           (cut_set),
-    .cut_segment       (cut_segment),
+    .cut_source        (cut_source),
     .cut_row           (cut_row),
     .result_tag        (result_tag),
     .result_error      (result_error)
@@ -373,8 +371,7 @@ module kabru_me
     .rst_n              (logic_rst_n),
     .scan_en            (scan_en),
     .cut_valid          (cut_valid),
-    .cut_set            (cut_set),
-    .cut_segment        (cut_segment),
+    .cut_source         (cut_source),
     .bank_data          (bank_data),
     .reference_data     (reference_data),
     .read_register      (read_register),

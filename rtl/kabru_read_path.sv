@@ -7,8 +7,7 @@ module kabru_read_path
   input  logic                                scan_en,
 
   input  logic                                cut_valid,
-  input  logic                                cut_set,
-  input  logic                                cut_segment,    // horizontal group k
+  input  logic [3:0]                          cut_source,     // one-hot {set, k}
 
   input  logic [1:0][BANKS-1:0][8*WINDOW-1:0] bank_data,      // [set][bank]
   input  logic [1:0][8*BLOCK-1:0]             reference_data, // [set]
@@ -18,10 +17,10 @@ module kabru_read_path
 );
 
   // BANK READ REGISTERS
-  // Segment k starts at pixel k * LANES of the row.
+  // Segment k starts at pixel k * LANES of the row. The set and segment are
+  // chosen by a one-hot AND-OR, which maps to fewer cells than a mux tree.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                  read_clk;
-    logic [8*WINDOW-1:0]   row;
     logic [8*SEGMENT-1:0]  segment;
     logic [8*SEGMENT-1:0]  segment_q;
 
@@ -32,8 +31,10 @@ module kabru_read_path
       .gated_clk   (read_clk)
     );
 
-    assign row = cut_set ? bank_data[1][b] : bank_data[0][b];
-    assign segment = cut_segment ? row[8*LANES +: 8*SEGMENT] : row[0 +: 8*SEGMENT];
+    assign segment = ({8*SEGMENT{cut_source[0]}} & bank_data[0][b][0 +: 8*SEGMENT])
+                   | ({8*SEGMENT{cut_source[1]}} & bank_data[0][b][8*LANES +: 8*SEGMENT])
+                   | ({8*SEGMENT{cut_source[2]}} & bank_data[1][b][0 +: 8*SEGMENT])
+                   | ({8*SEGMENT{cut_source[3]}} & bank_data[1][b][8*LANES +: 8*SEGMENT]);
 
     always_ff @(posedge read_clk) begin
       segment_q <= segment;
@@ -53,7 +54,8 @@ module kabru_read_path
   );
 
   always_ff @(posedge reference_clk) begin
-    reference_register <= cut_set ? reference_data[1] : reference_data[0];
+    reference_register <= ({8*BLOCK{cut_source[0] || cut_source[1]}} & reference_data[0])
+                        | ({8*BLOCK{cut_source[2] || cut_source[3]}} & reference_data[1]);
   end
 
 endmodule

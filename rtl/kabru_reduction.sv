@@ -27,12 +27,11 @@ module kabru_reduction
     end
   end
 
-  // EIGHT TO TWO
+  // EIGHT TO FOUR
+  // Only one comparator level sits behind the long wires from the tiles.
   // Within a pass a lower tile has the lower raster index, so a tie goes to it.
   logic [3:0][COST_BITS-1:0] pair_cost;
   logic [3:0][LANE_BITS:0]   pair_pick;     // {tile bit 0, lane}
-  logic [1:0][COST_BITS-1:0] half_cost;
-  logic [1:0][LANE_BITS+1:0] half_pick;     // {tile bits 1:0, lane}
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -44,88 +43,102 @@ module kabru_reduction
         pair_pick[q] = {1'b1, tile_lane[2*q+1]};
       end
     end
-    for (int h = 0; h < 2; h++) begin
-      if (pair_cost[2*h] <= pair_cost[2*h+1]) begin
-        half_cost[h] = pair_cost[2*h];
-        half_pick[h] = {1'b0, pair_pick[2*h]};
-      end else begin
-        half_cost[h] = pair_cost[2*h+1];
-        half_pick[h] = {1'b1, pair_pick[2*h+1]};
-      end
-    end
   end
 
-  logic                      half_valid;
-  logic                      half_first;
-  logic                      half_last;
-  logic [1:0]                half_pass;
-  logic [1:0][COST_BITS-1:0] half_cost_q;
-  logic [1:0][LANE_BITS+1:0] half_pick_q;
-  logic                      half_clk;
+  logic                      pair_valid;
+  logic                      pair_first;
+  logic                      pair_last;
+  logic [1:0]                pair_pass;
+  logic [3:0][COST_BITS-1:0] pair_cost_q;
+  logic [3:0][LANE_BITS:0]   pair_pick_q;
+  logic                      pair_clk;
 
-  kabru_clock_gate u_half_gate (
+  kabru_clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (tile_valid || !rst_n),
     .test_enable (scan_en),
-    .gated_clk   (half_clk)
+    .gated_clk   (pair_clk)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      half_valid <= 1'b0;
+      pair_valid <= 1'b0;
     end else begin
-      half_valid <= tile_valid;
+      pair_valid <= tile_valid;
     end
   end
 
-  always_ff @(posedge half_clk) begin
-    half_first  <= pass == 2'd0;
-    half_last   <= pass == 2'd3;
-    half_pass   <= pass;
-    half_cost_q <= half_cost;
-    half_pick_q <= half_pick;
+  always_ff @(posedge pair_clk) begin
+    pair_first  <= pass == 2'd0;
+    pair_last   <= pass == 2'd3;
+    pair_pass   <= pass;
+    pair_cost_q <= pair_cost;
+    pair_pick_q <= pair_pick;
   end
 
-  // TWO AND THE RUNNING BEST
-  // Both halves are compared with the running best in parallel with each
-  // other, to keep a single comparator level in this cycle.
-  logic [INDEX_BITS-1:0] index_a;
-  logic [INDEX_BITS-1:0] index_b;
-  logic                  a_wins;
-  logic                  a_beats_best;
-  logic                  b_beats_best;
+  // FOUR AND THE RUNNING BEST
+  // Every comparison of the four candidates, with each other and with the
+  // running best, is made in parallel to keep one comparator level in this
+  // cycle. Candidate q stands for tiles 2 q and 2 q + 1, so a lower q is a
+  // lower raster index and wins a tie.
+  logic [3:0][INDEX_BITS-1:0] index;
+  logic [3:0]                 beats_best;
+  logic [3:0]                 wins;
+  logic [5:0]                 order;        // cost i <= cost j for the pairs i < j
+  logic                       take;
+  logic [COST_BITS-1:0]       winner_cost;
+  logic [INDEX_BITS-1:0]      winner_index;
 
   // raster index {g, t, k, lane}
-  assign index_a = {half_pass[1], 1'b0, half_pick_q[0][LANE_BITS+1:LANE_BITS], half_pass[0], half_pick_q[0][LANE_BITS-1:0]};
-  assign index_b = {half_pass[1], 1'b1, half_pick_q[1][LANE_BITS+1:LANE_BITS], half_pass[0], half_pick_q[1][LANE_BITS-1:0]};
-  assign a_wins = half_cost_q[0] <= half_cost_q[1];
-  assign a_beats_best = {half_cost_q[0], index_a} < {best_cost, best_index};
-  assign b_beats_best = {half_cost_q[1], index_b} < {best_cost, best_index};
+  for (genvar q = 0; q < 4; q++) begin : g_candidate
+    logic [LANE_BITS:0] pick;
+
+    assign pick = pair_pick_q[q];
+    assign index[q] = {pair_pass[1], 2'(q), pick[LANE_BITS], pair_pass[0], pick[LANE_BITS-1:0]};
+    assign beats_best[q] = {pair_cost_q[q], index[q]} < {best_cost, best_index};
+  end
+
+  assign order[0] = pair_cost_q[0] <= pair_cost_q[1];
+  assign order[1] = pair_cost_q[0] <= pair_cost_q[2];
+  assign order[2] = pair_cost_q[0] <= pair_cost_q[3];
+  assign order[3] = pair_cost_q[1] <= pair_cost_q[2];
+  assign order[4] = pair_cost_q[1] <= pair_cost_q[3];
+  assign order[5] = pair_cost_q[2] <= pair_cost_q[3];
+
+  assign wins[0] = order[0] && order[1] && order[2];
+  assign wins[1] = !order[0] && order[3] && order[4];
+  assign wins[2] = !order[1] && !order[3] && order[5];
+  assign wins[3] = !order[2] && !order[4] && !order[5];
+  assign take = pair_first || |(wins & beats_best);
+
+  always_comb begin
+    winner_cost = '0;
+    winner_index = '0;
+    for (int q = 0; q < 4; q++) begin
+      winner_cost = winner_cost | ({COST_BITS{wins[q]}} & pair_cost_q[q]);
+      winner_index = winner_index | ({INDEX_BITS{wins[q]}} & index[q]);
+    end
+  end
 
   logic best_clk;
 
   kabru_clock_gate u_best_gate (
     .clk         (clk),
-    .enable      (half_valid || !rst_n),
+    .enable      ((pair_valid && take) || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (best_clk)
   );
 
   always_ff @(posedge best_clk) begin
-    if (a_wins && (half_first || a_beats_best)) begin
-      best_cost  <= half_cost_q[0];
-      best_index <= index_a;
-    end else if (!a_wins && (half_first || b_beats_best)) begin
-      best_cost  <= half_cost_q[1];
-      best_index <= index_b;
-    end
+    best_cost  <= winner_cost;
+    best_index <= winner_index;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
     end else begin
-      best_valid <= half_valid && half_last;
+      best_valid <= pair_valid && pair_last;
     end
   end
 

@@ -156,7 +156,6 @@ module kabru_ring_node (
                                               : (ring_in_addr[7:0] == STATUS_ADDR));
   assign load_now = accept & !clk_access;
 
-  // Failed reads return 0, writes always return the written data.
   assign reply_data = (served & !ring_in_write) ? read_value : ring_in_data;
 
   // SYNCHRONISERS

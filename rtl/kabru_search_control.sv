@@ -24,8 +24,7 @@ module kabru_search_control
 
   // READ PATH AND ROTATOR
   output logic                 cut_valid,
-  output logic                 cut_set,
-  output logic                 cut_segment,
+  output logic [3:0]           cut_source,     // one-hot {set 1 k 1, set 1 k 0, set 0 k 1, set 0 k 0}
   output logic [3:0]           cut_row,
 
   // REDUCTION
@@ -157,8 +156,7 @@ module kabru_search_control
     read_stage_set <= search_set;
     read_segment   <= count[4];
     read_row       <= count[3:0];
-    cut_set        <= read_stage_set;
-    cut_segment    <= read_segment;
+    cut_source     <= 4'd1 << {read_stage_set, read_segment};
     cut_row        <= read_row;
   end
 

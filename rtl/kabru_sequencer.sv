@@ -114,8 +114,8 @@ module kabru_sequencer (
         READ: begin
           state <= PUSH;
         end
-        default: begin
-          state <= FETCH;
+        default: begin    // PUSH
+          state   <= FETCH;
           block_x <= block_x + 6'd1;
           if (end_of_row) begin
             block_x <= 6'd0;

@@ -59,7 +59,7 @@ module kabru_vector_queue
   logic [1:0]           read_pointer;
   logic [2:0]           count;
   logic [2:0]           pending;     // accepted blocks whose vector has not been popped
-  logic [15:0]          popped;
+  logic                 vector_taken;
   logic                 load;
 
   assign load = (count != 3'd0 || best_valid) && (!vec_valid || vec_ready);
@@ -105,21 +105,28 @@ module kabru_vector_queue
 
   assign vector_room = pending < 3'(DEPTH);
   assign vector_room_two = pending < 3'(DEPTH - 1);
-  assign vectors_idle = count == 3'd0 && !vec_valid;
+  assign vectors_idle = count == 3'd0 && !vec_valid && !vector_taken;
 
   // SENT COUNT
-  // A vector has left once it has been popped and the port register no longer holds it.
+  // The handshake is registered before it is counted, to keep vec_ready off
+  // the wide incrementer.
+  logic [15:0] sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      popped <= 16'd0;
-    end else if (start) begin
-      popped <= 16'd0;
-    end else if (load) begin
-      popped <= popped + 16'd1;
+      vector_taken <= 1'b0;
+      sent         <= 16'd0;
+    end else begin
+      vector_taken <= vec_valid && vec_ready;
+      if (start) begin
+        sent <= 16'd0;
+      end else if (vector_taken) begin
+        sent <= sent + 16'd1;
+      end
     end
   end
 
-  assign vectors_sent = popped - {15'd0, vec_valid};
+  assign vectors_sent = sent;
 
   // PORT REGISTER
   logic                 port_clk;
