@@ -5,6 +5,8 @@ module kabru_me_tb;
   // SPECIFICATION FIGURES
   localparam int BEATS = 47;
   localparam int REFERENCE_ROWS = 16;
+  localparam int WINDOW_EDGE = 31;
+  localparam int SLOTS = 16;
   localparam int BLOCK_PERIOD = 64;
   localparam int SEARCH_DELAY = 4;
   localparam int VECTOR_LATENCY = 78;
@@ -314,6 +316,8 @@ module kabru_me_tb;
   int windows_served = 0;
   bit presented_window_beat = 1'b0;
   int window_shape [MAX_BLOCKS];
+  int window_hold [MAX_BLOCKS];                  // idle cycles before the window goes out
+  longint fetch_rest_until = 0;
   int fetch_latency_max = 0;
   int gap_percent = 0;
   bit junk_lanes = 1'b0;
@@ -330,6 +334,98 @@ module kabru_me_tb;
   logic [63:0] stalled_request = '0;
   bit vector_stalled = 1'b0;
   logic [63:0] stalled_vector = '0;
+
+  // STORAGE MODEL
+  // The codes of every accepted beat are kept by set and slot, so that a short
+  // block can be searched with whatever its slot held. The model is cleared at
+  // each start and by rst_n, so only slots written in the running bracket count.
+  logic [7:0] stored_reference [2][SLOTS][REFERENCE_ROWS][16];
+  logic [7:0] stored_window [2][SLOTS][WINDOW_EDGE][WINDOW_EDGE];
+  logic [REFERENCE_ROWS-1:0] reference_rows_known [2][SLOTS];
+  logic [WINDOW_EDGE-1:0] window_rows_known [2][SLOTS];
+  int set_fills [2] = '{0, 0};
+  int open_set = 0;
+  int open_slot = 0;
+  logic [31:0] bracket_settings [4];
+  logic [63:0] short_vector [MAX_BLOCKS];
+  bit short_predicted [MAX_BLOCKS];
+  int search_edge = 16;                          // a variable, so that Verilator keeps the search loops rolled
+
+  function automatic logic [7:0] pixel_code(logic [11:0] sample, logic [31:0] conversion);
+    int value;
+    if (sample >= conversion[11:0]) return 8'd255;
+    value = int'(sample) << conversion[19:16];
+    if (value > 4095) value = 4095;
+    value = (value + 8) >> 4;
+    return 8'(value > 254 ? 254 : value);
+  endfunction
+
+  function automatic void clear_storage();
+    set_fills = '{0, 0};
+    for (int set = 0; set < 2; set++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        reference_rows_known[set][slot] = '0;
+        window_rows_known[set][slot] = '0;
+      end
+    end
+  endfunction
+
+  function automatic void store_beat(int beat);
+    int row = beat - REFERENCE_ROWS;
+    if (beat == 0) begin
+      open_set = blocks_closed % 2;
+      open_slot = set_fills[open_set] % SLOTS;
+      set_fills[open_set]++;
+    end
+    if (row < 0) begin
+      for (int i = 0; i < 16; i++)
+        stored_reference[open_set][open_slot][beat][i] = pixel_code(win_tdata[16 * i +: 12], bracket_settings[1]);
+      reference_rows_known[open_set][open_slot][beat] = 1'b1;
+    end else begin
+      for (int i = 0; i < WINDOW_EDGE; i++)
+        stored_window[open_set][open_slot][row][i] = pixel_code(win_tdata[16 * i +: 12], bracket_settings[2]);
+      window_rows_known[open_set][open_slot][row] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit slot_known(int set, int slot);
+    return &reference_rows_known[set][slot] && &window_rows_known[set][slot];
+  endfunction
+
+  function automatic logic [63:0] search_slot(int set, int slot, logic [63:0] request);
+    int penalty = int'(bracket_settings[3][11:0]);
+    int best_cost = 65536;
+    int best_x = 0;
+    int best_y = 0;
+    int parent_x = origin(request[29:16]) - 16 * int'(request[7:2]) + 8;
+    int parent_y = origin(request[45:32]) - 16 * int'(request[13:8]) + 8;
+    logic [8:0] vector_x;
+    logic [8:0] vector_y;
+
+    // candidates in raster order, so a tie keeps the first
+    for (int row_offset = 0; row_offset < search_edge; row_offset++) begin
+      for (int column_offset = 0; column_offset < search_edge; column_offset++) begin
+        int total = 0;
+        for (int y = 0; y < search_edge; y++) begin
+          for (int x = 0; x < search_edge; x++) begin
+            int a = int'(stored_reference[set][slot][y][x]);
+            int b = int'(stored_window[set][slot][y + row_offset][x + column_offset]);
+            total += (a == 255 || b == 255) ? penalty : (a > b ? a - b : b - a);
+          end
+        end
+        if (total > 65535) total = 65535;
+        if (total < best_cost) begin
+          best_cost = total;
+          best_x = column_offset - 8;
+          best_y = row_offset - 8;
+        end
+      end
+    end
+
+    vector_x = 9'(best_x + parent_x);
+    vector_y = 9'(best_y + parent_y);
+    return {16'(best_cost), 7'd0, vector_y, 7'd0, vector_x, 2'b01, request[13:0]};
+  endfunction
 
   // CLK DOMAIN CHECKS
   function automatic void check_clk_ports();
@@ -375,7 +471,11 @@ module kabru_me_tb;
     block_kind[n] = kind;
     close_cycle[n] = cycle;
     search_start[n] = start;
-    if (kind == SHORT_BLOCK) short_blocks++;
+    if (kind == SHORT_BLOCK) begin
+      short_blocks++;
+      short_predicted[n] = slot_known(open_set, open_slot);
+      if (short_predicted[n]) short_vector[n] = search_slot(open_set, open_slot, expected_request[n]);
+    end
     if (kind == LONG_BLOCK) begin
       long_blocks++;
       tracker_dropping = 1'b1;
@@ -397,6 +497,7 @@ module kabru_me_tb;
       return;
     end
     if (request_count <= blocks_closed) fail("window beat accepted with every request already answered");
+    store_beat(tracker_beats);
     tracker_beats++;
     if (win_tlast || tracker_beats == BEATS) close_block(win_tlast);
   endfunction
@@ -409,6 +510,11 @@ module kabru_me_tb;
     int parent_y = origin(request[45:32]) - 16 * int'(request[13:8]) + 8;
     int vector_x = int'($signed(word[24:16]));
     int vector_y = int'($signed(word[40:32]));
+    if (short_predicted[n]) begin
+      if (word !== short_vector[n])
+        fail($sformatf("short block %0d gave vector %h, its slot's contents give %h", n, word, short_vector[n]));
+      return;
+    end
     if (word[13:0] !== expected[13:0] || word[14] !== 1'b1 || word[15] || word[31:25] != 0 || word[47:41] != 0)
       fail($sformatf("short block %0d gave vector %h, expected block fields of %h with the framing flag", n, word, expected));
     if (vector_x < parent_x - 8 || vector_x > parent_x + 7 || vector_y < parent_y - 8 || vector_y > parent_y + 7)
@@ -525,6 +631,7 @@ module kabru_me_tb;
     void'(fetch_due.pop_front());
     windows_served++;
     if (fetch_tlast_beat < 0) fetch_resend = 1'b1;
+    if (windows_served < MAX_BLOCKS) fetch_rest_until = cycle + window_hold[windows_served];
   endfunction
 
   function automatic void drive_fetch(bit beat_fire);
@@ -536,6 +643,8 @@ module kabru_me_tb;
       fetch_copy = 1'b0;
       tracker_beats = 0;
       tracker_dropping = 1'b0;
+      fetch_rest_until = 0;
+      clear_storage();
       present_idle(probe_beats && !clk_reset_samples[2]);
       return;
     end
@@ -544,7 +653,7 @@ module kabru_me_tb;
       if (fetch_beat == fetch_length) finish_window();
     end
     if (win_tvalid && presented_window_beat && !beat_fire) return;
-    if (!fetch_serving && fetch_queue.size() > 0 && fetch_due[0] <= cycle) start_window();
+    if (!fetch_serving && fetch_queue.size() > 0 && fetch_due[0] <= cycle && cycle >= fetch_rest_until) start_window();
     if (fetch_serving && int'($urandom_range(0, 99)) >= gap_percent) begin
       presented_window_beat = 1'b1;
       win_tvalid <= 1'b1;
@@ -848,7 +957,10 @@ module kabru_me_tb;
 
   // BRACKETS
   task automatic clear_shapes();
-    for (int i = 0; i < MAX_BLOCKS; i++) window_shape[i] = SHAPE_NORMAL;
+    for (int i = 0; i < MAX_BLOCKS; i++) begin
+      window_shape[i] = SHAPE_NORMAL;
+      window_hold[i] = 0;
+    end
   endtask
 
   task automatic begin_bracket();
@@ -864,6 +976,9 @@ module kabru_me_tb;
     tracker_dropping = 1'b0;
     fetch_resend = 1'b0;
     fetch_copy = 1'b0;
+    fetch_rest_until = 0;
+    bracket_settings = shadow_model;
+    clear_storage();
     latency_count = 0;
     level0_vectors = 0;
     status_level = 3;
@@ -1056,19 +1171,19 @@ module kabru_me_tb;
     finish_bracket(300);
   endtask
 
-  // TEST: SETTINGS AT THEIR EXTREMES
+  // TEST: SETTINGS AND SPECIAL CASES
   task automatic test_settings();
-    string names [4] = '{"white0", "extremes", "flat", "ties"};
+    string names [5] = '{"white0", "extremes", "flat", "ties", "lanes"};
     full_rate();
     junk_lanes = 1'b1;
     load_case(names[0]);
     write_settings(case_settings);
-    for (int i = 0; i < 4; i++) begin
+    foreach (names[i]) begin
       load_case(names[i]);
       start_bracket();
 
       // next settings while the start crosses
-      if (i < 3) begin
+      if (i < $size(names) - 1) begin
         load_settings(names[i + 1]);
       end else begin
         for (int j = 0; j < 4; j++) next_settings[j] = $urandom & shadow_fields(j);
@@ -1321,6 +1436,8 @@ module kabru_me_tb;
   task automatic test_early_tlast();
     int positions [11] = '{4, 10, 16, 22, 28, 34, 40, 41, 50, 51, 63};
     int lengths [11] = '{1, 2, 15, 16, 17, 30, 45, 46, 1, 1, 3};
+    int held [4];
+    int follower_lengths [4] = '{2, 2, 1, 1};
     load_case(case_name == "" ? "workload" : case_name);
     write_settings(case_settings);
     full_rate();
@@ -1329,10 +1446,30 @@ module kabru_me_tb;
     for (int i = 0; i < 11; i++) begin
       if (positions[i] < level_width[0] * level_height[0]) window_shape[level0_first + positions[i]] = lengths[i];
     end
+
+    // Short windows right behind a window held back until the engine is idle.
+    // They sit late in the bracket, where every slot has been written. Each
+    // length comes at both parities, so that a slot index that the short block
+    // shares with a neighbour in one pair differs in the other, whatever the
+    // slot counters held at the start.
+    held = '{block_total - 12, block_total - 9, block_total - 7, block_total - 4};
+    foreach (held[i]) begin
+      if (held[i] <= level0_first) continue;
+      window_hold[held[i]] = 100;
+      window_shape[held[i] + 1] = follower_lengths[i];
+    end
+
     start_bracket();
     finish_bracket(500);
     if (short_blocks == 0 || long_blocks != 0)
       fail($sformatf("%0d short and %0d long blocks seen", short_blocks, long_blocks));
+    foreach (held[i]) begin
+      if (held[i] <= level0_first) continue;
+      if (close_cycle[held[i] + 1] != close_cycle[held[i]] + follower_lengths[i])
+        fail($sformatf("short block %0d closed %0d cycles after the idle engine's block, sent in %0d",
+                       held[i] + 1, close_cycle[held[i] + 1] - close_cycle[held[i]], follower_lengths[i]));
+      if (!short_predicted[held[i] + 1]) fail($sformatf("slot of short block %0d not written in the bracket", held[i] + 1));
+    end
     clear_shapes();
   endtask
 

@@ -290,6 +290,53 @@ def ties():
     return settings, references, brackets
 
 
+def lane_target(bx, by):
+    """Return the level-0 offset that block (bx, by) is built to win, one tile and lane per block."""
+    tile = by
+    lane = (bx + 3 * by) % 8
+    g = (bx + by) % 2
+    k = (bx // 2 + by) % 2
+    return 8 * k + lane - 8, 8 * g + tile - 8
+
+
+def lanes():
+    rng = random.Random(6607)
+    settings = model.make_settings(8, 8, 4000, 0, SAMPLE_LIMIT, 0, 2700)
+    sizes = model.level_sizes(settings.width, settings.height)
+    brackets = []
+    for width, height in sizes:
+        brackets.append([[rng.randint(0, 3999) for _ in range(model.BLOCK * width)] for _ in range(model.BLOCK * height)])
+
+    # Reference blocks are noisy copies of the bracket at the target offset. The
+    # excluded reference pixels add the same penalty to every candidate, which
+    # lifts the winning costs through the upper bits without moving the winner.
+    references = [None, None, None]
+    parents = None
+    for level in model.LEVELS:
+        width, height = sizes[level]
+        bracket = brackets[level]
+        reference = blank(model.BLOCK * width, model.BLOCK * height)
+        for by in range(height):
+            for bx in range(width):
+                parent = (0, 0) if parents is None else parents[(bx >> 2, by >> 2)]
+                target = lane_target(bx, by) if level == 0 else (0, 0)
+                excluded = (5 * (by * width + bx)) % 23 if level == 0 else 0
+                shift_x = 4 * parent[0] + target[0]
+                shift_y = 4 * parent[1] + target[1]
+                for y in range(model.BLOCK * by, model.BLOCK * (by + 1)):
+                    row = bracket[clip(y + shift_y, 0, len(bracket) - 1)]
+                    for x in range(model.BLOCK * bx, model.BLOCK * (bx + 1)):
+                        sample = row[clip(x + shift_x, 0, len(row) - 1)]
+                        reference[y][x] = clip(sample + rng.randint(-24, 24), 0, 3999)
+                pixels = rng.sample(range(model.BLOCK * model.BLOCK), excluded)
+                for pixel in pixels:
+                    y, x = divmod(pixel, model.BLOCK)
+                    reference[model.BLOCK * by + y][model.BLOCK * bx + x] = SAMPLE_LIMIT
+        references[level] = reference
+        _, parents = model.run_level(settings, level, reference, bracket, parents)
+    return settings, references, brackets
+
+
 CASES = {
     "workload": workload,
     "small": small,
@@ -297,6 +344,7 @@ CASES = {
     "extremes": extremes,
     "flat": flat,
     "ties": ties,
+    "lanes": lanes,
 }
 
 
@@ -356,6 +404,9 @@ def summarize(name, settings, reference_levels, bracket_levels, results):
         "flat": all(result.costs == [0] * model.CANDIDATES for result in results),
         "extremes": saturated > 0 and excluded_reference > 0 and excluded_bracket > 0,
         "ties": len(kinds) >= 4 and any(kind["pass order"] for kind in kinds),
+        "lanes": all(result.offset == lane_target(result.bx, result.by) and result.cost < model.COST_LIMIT
+                     for result in results if result.level == 0)
+        and max(result.cost for result in results) >= 1 << 15,
     }
     if not checks.get(name, True):
         raise CaseError(f"{name}: generated data lacks the property the case is for")

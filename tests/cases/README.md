@@ -23,5 +23,6 @@ A level image is 16 W by 16 H pixels for a level of W by H blocks. The reference
 | `extremes` | 6 x 5 | both shifts 15, both white levels 4095, penalty 4095 |
 | `flat` | 3 x 2 | constant images, every cost 0 |
 | `ties` | 8 x 8 | equal lowest costs across passes, tiles and lanes, to check the raster tie rule |
+| `lanes` | 8 x 8 | a level-0 winner in every lane of every tile, with costs lifted by excluded reference pixels to near 60000 |
 
 The pyramids of `workload`, `small` and `white0` are built from level 0, each coarser level being the rounded 4 x 4 box average of the finer one, padded by edge replication to its block grid. The other cases draw every level separately.
