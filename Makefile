@@ -78,7 +78,7 @@ $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
 
 # TILE CHECKS
-.PHONY: tile-check tile-picture
+.PHONY: tile-check tile-picture tile-route-picture
 
 tile-check: tile-place
 	openroad -exit -no_splash -no_init flow/check_floorplan.tcl
@@ -86,3 +86,47 @@ tile-check: tile-place
 tile-picture: tile-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_tile/results/3_3_place_gp.odb \
 	  PICTURE_PNG=$(BUILD)/kabru_tile/global_place.png openroad -no_splash -gui -exit flow/common/picture.tcl
+
+tile-route-picture: tile-final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_tile/results/6_final.odb PICTURE_WIDTH=800 \
+	  PICTURE_PNG=$(BUILD)/kabru_tile/final.png openroad -no_splash -gui -exit flow/common/picture.tcl
+
+# TILE VIEWS
+# The abstract and each corner's Liberty are written in sessions of their own,
+# so that no view takes another corner's delays.
+TILE_VIEWS := $(BUILD)/kabru_tile/views
+tile_views_inputs := flow/tile/views.tcl flow/tile/abstract.tcl
+tile_orfs = $(call orfs,kabru_tile,tile) 'DONT_USE_CELLS=$(DONT_USE)'
+tile_view = $(tile_orfs) run VIEWS_DIR=$(TILE_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tile/$(1).tcl \
+  RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2))
+
+.PHONY: tile-views
+
+tile-views: tile-final
+	@if $(PYTHON) flow/common/stamp.py $(BUILD)/kabru_tile/stamps/views --stage generate_abstract \
+	    --config flow/tile/config.mk --previous $(BUILD)/kabru_tile/stamps/final \
+	    --inputs $(tile_views_inputs) -- $(tile_orfs); then \
+	  echo "kabru_tile views are up to date"; \
+	else \
+	  $(call tile_view,abstract) && \
+	  $(call tile_view,views,slow) && \
+	  $(call tile_view,views,fast) && \
+	  $(call tile_view,views,typical) && \
+	  mv $(BUILD)/kabru_tile/stamps/views.new $(BUILD)/kabru_tile/stamps/views; \
+	fi
+
+# TILE SIGN-OFF
+# The top's macro entry reads the report from this folder.
+.PHONY: tile-signoff
+
+tile-signoff: tile-final
+	signoff run signoff/kabru_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_tile
+
+# ---------------------------------------------------------------------------
+# TOP REPORTS
+# Pictures, slow-corner timing and global-route congestion of the placed top.
+.PHONY: top-report
+
+top-report: top-place
+	$(call orfs,kabru_me,top) 'DONT_USE_CELLS=$(DONT_USE)' \
+	  run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=report_place

@@ -56,3 +56,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl

@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
@@ -35,12 +34,6 @@ proc index_in {inst word} {
 proc place {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
-}
-
-proc reserve {x1 y1 x2 y2 density} {
-  set blockage [odb::dbBlockage_create [ord::get_db_block] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
-  $blockage setMaxDensity $density
 }
 
 # CORE
@@ -142,15 +135,3 @@ foreach field [macros_of fakeram_256x64 2] {
     place $field $field_left [expr {$spine_middle - $field_height}] R0
   }
 }
-
-# HOLD BUFFER ROOM
-# Every SRAM input needs about five hold buffers on the pin edge. Global
-# placement may fill these strips only to 40%, so that the buffers still fit
-# after the tree is built.
-foreach left $column_left {
-  reserve [expr {$left + $bank_width}] $bank_bottom [expr {$left + $bank_width + $pair_channel}] \
-    [expr {$bank_bottom + 2 * $bank_height}] 40
-}
-set reference_top [expr {$reference_bottom + $reference_height}]
-reserve $rotator_left $reference_bottom [expr {$rotator_left + 3.0}] $reference_top 40
-reserve [expr {$rotator_right - 3.0}] $reference_bottom $rotator_right $reference_top 40

@@ -82,6 +82,14 @@ port_budget $clk_edge [expr {0.4 * $period}] [lsearch -all -inline $clk_chains s
 port_budget $ring_edge [expr {0.4 * $ring_period}] {scan_in[36]} {scan_out[36]}
 port_budget $clk_edge [expr {0.4 * $period}] {scan_en scan_mode} {}
 
+# Sign-off holds scan_en and scan_mode constant and times the scan ports at the
+# shift period. The flow runs at the functional period with both free, so the
+# paths from and to the scan ports get the shift period as a bound instead.
+if {![info exists ::env(SIGNOFF_SCAN)]} {
+  set_max_delay -from [get_ports {scan_en scan_mode scan_in[*]}] 10000
+  set_max_delay -to [get_ports {scan_out[*]}] 10000
+}
+
 # RESETS
 # rst_n and ring_rst_n are asynchronous and enter four-flop synchronisers. One
 # clk period bounds the wire to the first stage, and in scan mode the bypass

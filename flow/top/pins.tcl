@@ -27,13 +27,24 @@ proc edges_of {name} {
 
 set die [$block getDieArea]
 set die_right [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die dy]]
 lassign [edges_of u_tile_0] tile_0_left
 lassign [edges_of u_tile_1] - tile_1_right
 lassign [edges_of u_tile_2] tile_2_left
 lassign [edges_of u_tile_3] - tile_3_right
 
 # WEST EDGE
-set_io_pin_constraint -pin_names [ports win_*] -region left:*
+# The window stream is spread evenly over the edge in lane order, south to
+# north, with the handshake in the middle, on a whole number of M4 tracks.
+set window [ports win_tdata*]
+set order [concat [lrange $window 0 255] {win_tvalid win_tlast win_tready} [lrange $window 256 end]]
+set track 0.048
+set spacing [expr {$track * floor(($die_height - 2.0) / [llength $order] / $track)}]
+set y [expr {0.012 + $track * round(($die_height - $spacing * ([llength $order] - 1)) / 2 / $track)}]
+foreach name $order {
+  place_pin -pin_name $name -layer M4 -location [list 0 $y] -pin_size {0.24 0.024} -force_to_die_boundary
+  set y [expr {$y + $spacing}]
+}
 
 # EAST EDGE
 set_io_pin_constraint -pin_names [ports req_* vec_*] -region right:*

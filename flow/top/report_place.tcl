@@ -7,23 +7,11 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-# FLOORPLAN PICTURE
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Instances/Pads/*" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
-gui::set_display_controls "Shape Types/Pins/*" visible true
-gui::set_display_controls "Nets/*" visible false
-save_image -resolution 0.25 $reports/floorplan.png
-
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.25 $reports/placement.png
+# PICTURES
+set quiet {-display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Tracks/* false}
+  -display_option {{Misc/Detailed view} true}}
+save_image -resolution 0.4 {*}$quiet -display_option {Instances/StdCells/* false} $reports/floorplan.png
+save_image -resolution 0.4 {*}$quiet -display_option {Instances/StdCells/* true} $reports/placement.png
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement
@@ -36,16 +24,21 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout c
 global_route -allow_congestion -congestion_report_file $reports/place_congestion.rpt -verbose
 
 # ROTATOR CUT
-# Nets whose horizontal guides cross a vertical line through each bank-pair
-# channel and through the rotator column, counted over the spine.
+# Nets whose horizontal guides cross a vertical line through the middle of
+# each column of banks and of each reference buffer, over the spine.
 set tile [[ord::get_db] findMaster kabru_tile]
 set core [$block getCoreArea]
 set spine_bottom [expr {[$core yMin] + [$tile getHeight]}]
 set spine_top [expr {[$core yMax] - [$tile getHeight]}]
 set cuts {}
 foreach inst [$block getInsts] {
-  if {[regexp {set[^0-9]{0,3}0.*bank[^0-9]{0,3}([0-9]+)} [$inst getName] -> bank] && $bank % 2 == 0} {
-    lappend cuts [list "pair $bank/[expr {$bank + 1}] channel" [expr {[[$inst getBBox] xMax] + [ord::microns_to_dbu 6.0]}]]
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$master eq "fakeram_256x128"} {
+    lappend cuts [list "reference buffer" $middle]
+  } elseif {$master eq "fakeram7_64x256" && [$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    lappend cuts [list "bank [$inst getName]" $middle]
   }
 }
 lappend cuts [list "rotator column" [expr {([$core xMin] + [$core xMax]) / 2}]]
@@ -53,7 +46,8 @@ lappend cuts [list "rotator column" [expr {([$core xMin] + [$core xMax]) / 2}]]
 set layers {M2 M4 M6}
 foreach cut [lsort -integer -index 1 $cuts] {
   lassign $cut label x
-  set crossing [dict create]
+  set nets 0
+  set wires [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
@@ -63,19 +57,20 @@ foreach cut [lsort -integer -index 1 $cuts] {
       set box [$guide getBox]
       set layer [[$guide getLayer] getName]
       if {$layer in $layers && [$box xMin] <= $x && [$box xMax] >= $x && [$box yMax] > $spine_bottom && [$box yMin] < $spine_top} {
-        lappend seen $layer
+        lappend seen [list $layer [$box yMin]]
       }
     }
-    foreach layer [lsort -unique $seen] {
-      dict incr crossing $layer
+    set seen [lsort -unique $seen]
+    if {[llength $seen]} {
+      incr nets
+    }
+    foreach wire $seen {
+      dict incr wires [lindex $wire 0]
     }
   }
-  set total [tcl::mathop::+ 0 {*}[dict values $crossing]]
-  puts [format "Cut at %.1f um (%s): %d net crossings %s" [microns $x] $label $total $crossing]
+  puts [format "Cut at %.1f um (%s): %d nets, wires by layer %s" [microns $x] $label $nets $wires]
 }
 
 # CONGESTION PICTURE
-gui::set_display_controls "Instances/*" visible false
-gui::set_display_controls "Instances/Macro" visible true
-gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -resolution 0.25 $reports/congestion.png
+save_image -resolution 0.4 {*}$quiet -display_option {Instances/StdCells/* false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png

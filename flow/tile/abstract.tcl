@@ -1,0 +1,4 @@
+read_db $::env(RESULTS_DIR)/6_final.odb
+
+file mkdir $::env(VIEWS_DIR)
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/kabru_tile.lef

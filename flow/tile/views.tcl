@@ -1,0 +1,29 @@
+# LIBRARIES
+# Only the view's own corner is loaded. With several, write_timing_model gives
+# every view the slow corner's clock-to-output, which hides hold at the top.
+set corner $::env(VIEW_CORNER)
+foreach lib $::env([dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner]) {
+  read_liberty $lib
+}
+
+# ROUTED TILE
+read_db $::env(RESULTS_DIR)/6_final.odb
+read_spef $::env(RESULTS_DIR)/6_final.spef
+
+# CONSTRAINTS
+# write_timing_model counts a port's driving cell into every arc (about 25 ps
+# on the clock), while the top drives the ports with its own cells. The SDC's
+# set_driving_cell is therefore skipped here. A later set_input_transition
+# would not remove a driving cell.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_FILE)
+
+# CLOCK INSERTION
+report_clock_latency -clock clk
+
+# TIMING VIEW
+file mkdir $::env(VIEWS_DIR)
+write_timing_model -library_name kabru_tile_$corner -cell_name kabru_tile \
+  $::env(VIEWS_DIR)/kabru_tile_$corner.lib
