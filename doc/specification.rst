@@ -75,7 +75,8 @@ The engine has two bank sets, each of eight window banks
 (``fakeram7_64x256``) and one reference buffer (``fakeram_256x128``). Block
 ``n`` of a bracket fills set ``n mod 2``. Each set keeps its own slot index
 ``x`` (0 to 15), which advances by one with each block that fills the set and
-wraps.
+wraps. The slot indices are cleared only by ``rst_n`` and carry over from one
+bracket to the next, while the first block of every bracket goes to set 0.
 
 - Window row ``w`` (0 to 30) is written to bank ``w mod 8`` at word
   ``4 x + (w >> 3)``, with pixel ``i`` in bits ``8 i + 7 : 8 i``. Bits 255:248
