@@ -115,6 +115,24 @@ tile-views: tile-final
 	  mv $(BUILD)/kabru_tile/stamps/views.new $(BUILD)/kabru_tile/stamps/views; \
 	fi
 
+# PROVISIONAL TILE VIEWS
+# Until the tile is routed, the top is synthesised and placed against views
+# of the placed tile. The top's configuration takes the routed views as soon
+# as they exist.
+.PHONY: tile-provisional
+
+provisional_view = $(tile_orfs) run VIEWS_DIR=$(BUILD)/kabru_me/provisional \
+  VIEW_DATABASE=$(BUILD)/kabru_tile/results/3_place.odb RUN_SCRIPT=$(CURDIR)/flow/tile/$(1).tcl \
+  RUN_LOG_NAME_STEM=7_provisional_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2))
+
+tile-provisional: tile-place
+	$(call provisional_view,abstract)
+	$(call provisional_view,views,slow)
+	$(call provisional_view,views,fast)
+	$(call provisional_view,views,typical)
+
+top-synth: $(if $(wildcard $(BUILD)/kabru_tile/views/kabru_tile.lef),,tile-provisional)
+
 # TILE SIGN-OFF
 # The top's macro entry reads the report from this folder.
 .PHONY: tile-signoff

@@ -54,3 +54,21 @@ without taps.
      - 0
      - not run
      - 3,512
+   * - tile_signoff, run 1
+     - kabru_tile
+     - sign-off
+     - +15.3
+     - 0
+     - -2.1
+     - 0
+     - 0
+     - 3,512
+   * - tile_signoff, run 3
+     - kabru_tile
+     - sign-off
+     - +5.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 3,553

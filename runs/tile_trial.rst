@@ -102,4 +102,4 @@ What failed
 
 Not run: detailed route, sign-off, IR drop.
 
-``tile_placed.png`` is the placed tile of outline B.
+The routed tile is in ``tile_final.png``.

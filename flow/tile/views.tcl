@@ -6,9 +6,14 @@ foreach lib $::env([dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typi
   read_liberty $lib
 }
 
-# ROUTED TILE
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# TILE
+# Provisional views come from the placed tile, which has no parasitics yet.
+if {[info exists ::env(VIEW_DATABASE)]} {
+  read_db $::env(VIEW_DATABASE)
+} else {
+  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+}
 
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc (about 25 ps

@@ -72,5 +72,14 @@ foreach cut [lsort -integer -index 1 $cuts] {
 }
 
 # CONGESTION PICTURE
-save_image -resolution 0.4 {*}$quiet -display_option {Instances/StdCells/* false} \
-  -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
+# The router's heat map is built only inside the GUI, so the picture is taken
+# there.
+gui::show "
+  gui::set_display_controls {Instances/StdCells/*} visible false
+  gui::set_display_controls {Nets/*} visible false
+  gui::set_display_controls {Heat Maps/Routing Congestion} visible true
+  gui::set_heatmap Routing rebuild
+  gui::set_heatmap Routing ShowLegend 1
+  gui::fit
+  save_image -resolution 0.4 $reports/congestion.png
+" false

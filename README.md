@@ -8,10 +8,12 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![placed search tile](runs/tile_placed.png)
+![routed search tile](runs/tile_final.png)
 
-The design is **not signed off**. The tile has reached global route and the
-top level is in trial placement. The table gives each target with the best
+The design is **not signed off**. The tile is routed and its full sign-off
+run is open only on mutants (25 of 30 caught, 26 needed) and on an
+unrecorded figure set. The top level is in trial placement with provisional
+tile views, and misses setup there. The table gives each target with the best
 figure measured so far and the run that made it.
 
 | target | specification | measured | source |
@@ -20,15 +22,19 @@ figure measured so far and the run that made it.
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass | same run |
 | RTL coverage | 90% lines and branches | pass | signoff `--only coverage,mutants`, commit "Top-level RTL" |
-| mutants | 26 of 30, 14 of 20 control | pass (6 survivors listed in signoff/pending) | same run |
+| mutants, top draw | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `--only coverage,mutants`, commit "Bench: stronger checks" |
 | tile cells | about 24,000 | 26,805 after synthesis | runs/tile_trial.rst |
-| tile utilization | 58% | 58.3% after global route | runs/tile_trial.rst |
-| tile setup at SS, 1.0 ns | 0 ps or better | +0.98 ps after global route (flow timing) | runs/tile_trial.rst |
+| tile utilization | 58% | 58.9% routed | tile sign-off run, runs/tile_signoff.rst |
+| tile setup at SS, 1.0 ns | 0 ps or better | +5.2 ps | tile sign-off run |
+| tile hold at FF | 0 ps or better | +7.9 ps | tile sign-off run |
+| tile IR drop | 1% | 0.68% VDD, 0.66% VSS | tile sign-off run |
+| tile DRC, LVS, routing | clean | clean (signoff's own LVS trace) | tile sign-off run |
+| tile clock slew at TT | 60 ps | 40.6 ps | tile sign-off run |
 | top own cells | about 20,000 | about 22,800 (trial synthesis, tiles and SRAMs as black boxes) | trial synthesis |
-| SLVT share | at most 25% per level | tile 0.12% | runs/tile_trial.rst |
-| timing sign-off, both modes and corners | met | not run | |
-| IR drop | top 2%, tile 1% | not run | |
-| DRC, LVS | clean | not run | |
+| SLVT share | at most 25% per level | tile 0.12% after global route (flow report; own script not written) | runs/tile_trial.rst |
+| top timing, both modes and corners | met | not run; trial placement misses setup | |
+| top IR drop | 2% | not run | |
+| top DRC, LVS | clean | not run | |
 | rotator worst setup slack and longest net | reported | not yet measured | |
 
 ## Layout of the repository
