@@ -41,10 +41,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_VIEWS)/kabru_ti
 export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # FLOORPLAN
-# 937 rows hold two rows of 56.7 um tiles and a 139.6 um spine. The core's
-# centre is the die's, so the rotator column and the clock pin sit in the middle.
-export DIE_AREA = 0 0 600 255.15
-export CORE_AREA = 1.08 1.08 598.92 254.07
+# 982 rows hold two rows of 56.7 um tiles and a 151.7 um spine, whose tile-bus
+# channels are 29.1 um. With 23 um channels global route had no overflow, but
+# its heat map was near full around the rotator column. The core's centre is
+# the die's, so the rotator column and the clock pin sit in the middle.
+export DIE_AREA = 0 0 600 267.3
+export CORE_AREA = 1.08 1.08 598.92 266.22
 export MAX_ROUTING_LAYER = M7
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08

@@ -73,12 +73,13 @@ port_budget $ring_edge 4000 {ring_in_valid ring_in_write ring_in_addr[*] ring_in
 # SCAN
 # Chains 0 to 35 shift on clk and chain 36 on ring_clk. In func mode the
 # delays only keep the ports constrained.
-set clk_chains {}
+set clk_scan_in {}
+set clk_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
-  lappend clk_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
 }
-port_budget $clk_edge [expr {0.4 * $period}] [lsearch -all -inline $clk_chains scan_in*] \
-  [lsearch -all -inline $clk_chains scan_out*]
+port_budget $clk_edge [expr {0.4 * $period}] $clk_scan_in $clk_scan_out
 port_budget $ring_edge [expr {0.4 * $ring_period}] {scan_in[36]} {scan_out[36]}
 port_budget $clk_edge [expr {0.4 * $period}] {scan_en scan_mode} {}
 
