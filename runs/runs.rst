@@ -72,3 +72,30 @@ without taps.
      - 0
      - 0
      - 3,553
+   * - top_trial, run B
+     - kabru_me
+     - placement and global route
+     - -308
+     - -18,529
+     - not run
+     - 0
+     - not run
+     - 
+   * - top_trial, run C
+     - kabru_me
+     - placement and global route
+     - -236
+     - -14,695
+     - not run
+     - 0
+     - not run
+     - 
+   * - top_trial, run D
+     - kabru_me
+     - placement and global route
+     - -299
+     - -15,803
+     - not run
+     - 0
+     - not run
+     - 

@@ -42,9 +42,10 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
 
 # FLOORPLAN
 # 982 rows hold two rows of 56.7 um tiles and a 151.7 um spine, whose tile-bus
-# channels are 29.1 um. With 23 um channels global route had no overflow, but
-# its heat map was near full around the rotator column. The core's centre is
-# the die's, so the rotator column and the clock pin sit in the middle.
+# channels are 29.1 um. Global route then put about 2,180 wires across the
+# bank column next to the rotator, 71% of its tracks, against 85% with 23 um
+# channels. The core's centre is the die's, so the rotator column and the clock
+# pin sit in the middle.
 export DIE_AREA = 0 0 600 267.3
 export CORE_AREA = 1.08 1.08 598.92 266.22
 export MAX_ROUTING_LAYER = M7

@@ -12,8 +12,8 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 The design is **not signed off**. The tile is routed and its full sign-off
 run is open only on mutants (25 of 30 caught, 26 needed) and on an
-unrecorded figure set. The top level is in trial placement with provisional
-tile views, and misses setup there. The table gives each target with the best
+unrecorded figure set. The top level is in trial placement against the routed tile's views, and
+misses setup there by 299 ps on paths from `win_tvalid` (runs/top_trial.rst). The table gives each target with the best
 figure measured so far and the run that made it.
 
 | target | specification | measured | source |
