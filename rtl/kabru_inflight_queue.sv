@@ -42,8 +42,9 @@ module kabru_inflight_queue (
   assign load = available && (!req_valid || req_ready);
   assign head_tag = entry[head[3:0]];
 
-  // Requests offered but not yet taken do not count as issued.
-  assign waiting = offer - head - {4'd0, req_valid};
+  // Requests offered but not yet taken do not count as issued, and a window
+  // that the writer reports closed this cycle no longer waits.
+  assign waiting = offer - head - {4'd0, req_valid} - {4'd0, pop};
   assign waiting_one = waiting == 5'd1;
   assign waiting_many = waiting > 5'd1;
 

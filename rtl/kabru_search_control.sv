@@ -36,7 +36,6 @@ module kabru_search_control
   // A short block can close while its predecessor still waits for the search
   // engine, so two closed blocks may wait at once.
   logic [1:0]  waiting_valid;
-  logic        waiting_ripe;    // head entry was written before this cycle
   logic [27:0] waiting_tag [2];
   logic        waiting_set [2];
   logic [3:0]  waiting_slot [2];
@@ -46,20 +45,18 @@ module kabru_search_control
   logic [5:0]  count;           // {g, k, r} of the address being formed
   logic        launch;
 
-  // Launching in cycle L + 2 puts the first read in cycle L + 4.
-  assign launch = waiting_valid[0] && waiting_ripe && (!active || count == 6'd63);
+  // The writer reports a block closed in cycle L during L + 1, so launching
+  // in cycle L + 2 puts the first read in cycle L + 4.
+  assign launch = waiting_valid[0] && (!active || count == 6'd63);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_valid <= 2'b00;
-      waiting_ripe  <= 1'b0;
     end else begin
       if (launch) begin
         waiting_valid <= {waiting_valid[1] && block_closed, waiting_valid[1] || block_closed};
-        waiting_ripe  <= waiting_valid[1];
       end else begin
         waiting_valid <= {waiting_valid[1] || (waiting_valid[0] && block_closed), waiting_valid[0] || block_closed};
-        waiting_ripe  <= waiting_valid[0];
       end
     end
   end

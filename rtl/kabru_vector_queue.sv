@@ -103,8 +103,9 @@ module kabru_vector_queue
     assign entry[i] = stored;
   end
 
-  assign vector_room = pending < 3'(DEPTH);
-  assign vector_room_two = pending < 3'(DEPTH - 1);
+  // A block that the writer reports opened this cycle already holds a place.
+  assign vector_room = pending + {2'd0, block_accepted} < 3'(DEPTH);
+  assign vector_room_two = pending + {2'd0, block_accepted} < 3'(DEPTH - 1);
   assign vectors_idle = count == 3'd0 && !vec_valid && !vector_taken;
 
   // SENT COUNT

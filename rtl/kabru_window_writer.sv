@@ -55,42 +55,47 @@ module kabru_window_writer
   logic [3:0] open_slot;
 
   logic       accept;
-  logic       capture;
   logic       first_beat;
   logic       last_beat;
-  logic       opening;
-  logic       closing;
   logic       current_set;
   logic [3:0] current_slot;
 
   assign accept = win_tvalid && win_tready;
-  assign capture = accept && !dropping;
   assign first_beat = beat == 6'd0;
   assign last_beat = beat == 6'(LAST_BEAT);
-  assign opening = capture && first_beat;
-  assign closing = capture && (win_tlast || last_beat);
   assign current_set = first_beat ? set_select : open_set;
   assign current_slot = first_beat ? slot[set_select] : open_slot;
 
-  assign block_accepted = opening;
-  assign block_closed = closing;
-  assign block_set = current_set;
-  assign block_slot = current_slot;
-  assign block_error = !(last_beat && win_tlast);
-
+  // NEXT STATE FOR AN ACCEPTED BEAT
+  // win_tvalid and win_tlast arrive late from the west edge, so every
+  // next-state term is formed for each of their values from registered state
+  // alone, and the two inputs only select among them at the end.
+  logic       capture;
+  logic       opening;
+  logic       closing;
+  logic       closing_last;       // closing if win_tlast is high
+  logic       closing_plain;      // closing if it is low
   logic [5:0] next_beat;
   logic       next_dropping;
+
+  assign capture = accept && !dropping;
+  assign opening = capture && first_beat;
+  assign closing_last = !dropping;
+  assign closing_plain = !dropping && last_beat;
+  assign closing = accept && (win_tlast ? closing_last : closing_plain);
 
   always_comb begin
     next_beat = beat;
     next_dropping = dropping;
-    if (accept && dropping) begin
-      next_dropping = !win_tlast;
-    end else if (closing) begin
-      next_beat = 6'd0;
-      next_dropping = !win_tlast;
-    end else if (accept) begin
-      next_beat = beat + 6'd1;
+    if (accept) begin
+      if (dropping) begin
+        next_dropping = !win_tlast;
+      end else if (win_tlast || last_beat) begin
+        next_beat = 6'd0;
+        next_dropping = !win_tlast;
+      end else begin
+        next_beat = beat + 6'd1;
+      end
     end
   end
 
@@ -119,22 +124,69 @@ module kabru_window_writer
     end
   end
 
+  // BLOCK EVENTS
+  // Opened and closed blocks are reported one cycle late from registers, so
+  // the window port's inputs stop at the writer. The in-flight queue, the
+  // vector queue and the search control count the pending event themselves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_accepted <= 1'b0;
+      block_closed   <= 1'b0;
+    end else begin
+      block_accepted <= opening;
+      block_closed   <= closing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    block_set   <= current_set;
+    block_slot  <= current_slot;
+    block_error <= !(last_beat && win_tlast);
+  end
+
   // READY
   // win_tready is a register, so every rule is applied to the state that the
   // next cycle will have. Requests taken this cycle are left out on purpose,
-  // because req_ready may only steer its own port.
-  logic next_set;
-  logic first_ok;
+  // because req_ready may only steer its own port. The rule is formed for an
+  // idle cycle and for an accepted beat with and without win_tlast.
   logic waiting_ok;
+  logic waiting_ok_closed;
+  logic first_ok;
+  logic first_ok_opened;
+  logic ready_idle;
+  logic ready_last;
+  logic ready_plain;
   logic ready_next;
 
-  assign next_set = opening ? !set_select : set_select;
-  assign first_ok = !set_busy[next_set] && (opening ? vector_room_two : vector_room);
-  assign waiting_ok = waiting_many || (waiting_one && !closing);
-  assign ready_next = waiting_ok
-                   && (next_dropping
-                       || ((next_beat != 6'd0 || first_ok)
-                           && (next_beat != 6'(LAST_BEAT) || late_ok)));
+  assign waiting_ok = waiting_many || waiting_one;
+  assign waiting_ok_closed = waiting_many;
+  assign first_ok = !set_busy[set_select] && vector_room;
+  assign first_ok_opened = !set_busy[!set_select] && vector_room_two;
+
+  // Idle: the state stays.
+  assign ready_idle = waiting_ok
+                   && (dropping
+                       || ((!first_beat || first_ok)
+                           && (!last_beat || late_ok)));
+
+  // Accepted with win_tlast: a dropped tail ends, or the block closes.
+  assign ready_last = dropping
+                    ? waiting_ok && first_ok
+                    : waiting_ok_closed && (first_beat ? first_ok_opened : first_ok);
+
+  // Accepted without win_tlast: dropping goes on, a 47th beat closes the
+  // block and starts dropping, any other beat advances.
+  always_comb begin
+    if (dropping || last_beat) begin
+      ready_plain = dropping ? waiting_ok : waiting_ok_closed;
+    end else if (beat == 6'(LAST_BEAT - 1)) begin
+      ready_plain = waiting_ok && late_ok;
+    end else begin
+      ready_plain = waiting_ok;
+    end
+  end
+
+  assign ready_next = accept ? (win_tlast ? ready_last : ready_plain) : ready_idle;
 
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
@@ -155,9 +207,11 @@ module kabru_window_writer
   logic [12*WINDOW-1:0] beat_samples;
   logic                 input_clk;
 
+  // The input register loads whenever the port is ready, since win_tvalid is
+  // too late for a clock-gate enable. beat_valid marks the beats that count.
   kabru_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (capture || !rst_n),
+    .enable      (win_tready || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
