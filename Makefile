@@ -73,6 +73,7 @@ $(1)-clean:
 endef
 
 tile_floorplan_inputs := flow/common/scan_swap.tcl
+top_cts_inputs := flow/common/post_cts.tcl
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
@@ -95,9 +96,9 @@ tile-route-picture: tile-final
 # The abstract and each corner's Liberty are written in sessions of their own,
 # so that no view takes another corner's delays.
 TILE_VIEWS := $(BUILD)/kabru_tile/views
-tile_views_inputs := flow/tile/views.tcl flow/tile/abstract.tcl
+tile_views_inputs := flow/common/views.tcl flow/common/abstract.tcl
 tile_orfs = $(call orfs,kabru_tile,tile) 'DONT_USE_CELLS=$(DONT_USE)'
-tile_view = $(tile_orfs) run VIEWS_DIR=$(TILE_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/tile/$(1).tcl \
+tile_view = $(tile_orfs) run VIEWS_DIR=$(TILE_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/common/$(1).tcl \
   RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2))
 
 .PHONY: tile-views
@@ -122,7 +123,7 @@ tile-views: tile-final
 .PHONY: tile-provisional
 
 provisional_view = $(tile_orfs) run VIEWS_DIR=$(BUILD)/kabru_me/provisional \
-  VIEW_DATABASE=$(BUILD)/kabru_tile/results/3_place.odb RUN_SCRIPT=$(CURDIR)/flow/tile/$(1).tcl \
+  VIEW_DATABASE=$(BUILD)/kabru_tile/results/3_place.odb RUN_SCRIPT=$(CURDIR)/flow/common/$(1).tcl \
   RUN_LOG_NAME_STEM=7_provisional_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2))
 
 tile-provisional: tile-place
@@ -148,3 +149,37 @@ tile-signoff: tile-final
 top-report: top-place
 	$(call orfs,kabru_me,top) 'DONT_USE_CELLS=$(DONT_USE)' \
 	  run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ---------------------------------------------------------------------------
+# ENGINE VIEWS AND HAND-OFF
+# The engine's abstract and Liberty are written like the tile's, one corner a
+# session, with the SRAMs' typical view and the tile's view of each corner.
+.PHONY: top-views handoff
+
+TOP_VIEWS := $(BUILD)/kabru_me/views
+SRAM_LIB_FILES := $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
+top_orfs = $(call orfs,kabru_me,top) 'DONT_USE_CELLS=$(DONT_USE)'
+top_view = $(top_orfs) run VIEWS_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/common/$(1).tcl \
+  RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2)) \
+  'VIEW_MACRO_LIBS=$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib'
+
+top-views: top-final
+	$(call top_view,abstract)
+	$(call top_view,views,slow)
+	$(call top_view,views,fast)
+	$(call top_view,views,typical)
+
+# GDS, LEF, Liberty, netlist, SPEF and the constraints as the flow wrote them
+# out, for each level, in build/handoff.
+HANDOFF := $(BUILD)/handoff
+
+handoff: tile-views top-views
+	@for design in kabru_tile kabru_me; do \
+	  mkdir -p $(HANDOFF)/$$design && \
+	  cp $(BUILD)/$$design/results/6_final.gds $(HANDOFF)/$$design/$$design.gds && \
+	  cp $(BUILD)/$$design/results/6_final.v $(HANDOFF)/$$design/$$design.v && \
+	  cp $(BUILD)/$$design/results/6_final.spef $(HANDOFF)/$$design/$$design.spef && \
+	  cp $(BUILD)/$$design/results/6_final.sdc $(HANDOFF)/$$design/$$design.sdc && \
+	  cp $(BUILD)/$$design/views/$$design.lef $(BUILD)/$$design/views/$${design}_*.lib $(HANDOFF)/$$design/ || exit 1; \
+	done
+	@ls -l $(HANDOFF)/*

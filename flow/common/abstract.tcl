@@ -5,4 +5,4 @@ if {[info exists ::env(VIEW_DATABASE)]} {
 }
 
 file mkdir $::env(VIEWS_DIR)
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/kabru_tile.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef

@@ -6,8 +6,16 @@ foreach lib $::env([dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typi
   read_liberty $lib
 }
 
-# TILE
-# Provisional views come from the placed tile, which has no parasitics yet.
+# The engine's views also need its SRAMs and the tile's view of this corner.
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+
+# DESIGN
+# The tile's provisional views come from its placed database, which has no
+# parasitics yet.
 if {[info exists ::env(VIEW_DATABASE)]} {
   read_db $::env(VIEW_DATABASE)
 } else {
@@ -17,8 +25,8 @@ if {[info exists ::env(VIEW_DATABASE)]} {
 
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc (about 25 ps
-# on the clock), while the top drives the ports with its own cells. The SDC's
-# set_driving_cell is therefore skipped here. A later set_input_transition
+# on the clock), while the level above drives the ports with its own cells.
+# The SDC's set_driving_cell is therefore skipped here. A later set_input_transition
 # would not remove a driving cell.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
@@ -30,5 +38,6 @@ report_clock_latency -clock clk
 
 # TIMING VIEW
 file mkdir $::env(VIEWS_DIR)
-write_timing_model -library_name kabru_tile_$corner -cell_name kabru_tile \
-  $::env(VIEWS_DIR)/kabru_tile_$corner.lib
+set design $::env(DESIGN_NAME)
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $::env(VIEWS_DIR)/${design}_$corner.lib

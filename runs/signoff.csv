@@ -1,0 +1,19 @@
+name,figure,value
+kabru_tile,bench_block_cycles,64
+kabru_tile,bench_bracket_end_ns,5048
+kabru_tile,bench_bracket_start_ns,328
+kabru_tile,bench_cycles,4720
+kabru_tile,bench_vector_latency,78
+kabru_tile,bench_vector_latency_spread,0
+kabru_tile,cell_area_um2,3552.72
+kabru_tile,core_area_um2,6067.03
+kabru_tile,die_area_um2,6429.78
+kabru_tile,excepted_endpoints,0
+kabru_tile,exceptions,1
+kabru_tile,hold_slack_ns,0.007941
+kabru_tile,period_ns,1
+kabru_tile,power_mw,9.20922
+kabru_tile,setup_slack_ns,0.005234
+kabru_tile,synth_cells,26805
+kabru_tile,timed_endpoints,7314
+kabru_tile,wire_length_um,147982
