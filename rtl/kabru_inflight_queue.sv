@@ -13,8 +13,7 @@ module kabru_inflight_queue (
   // WINDOW WRITER
   input  logic                pop,          // the window of the oldest issued request closed
   output logic [27:0]         head_tag,
-  output logic                waiting_one,
-  output logic                waiting_many,
+  output logic                request_taken,  // registered req_ handshake
 
   // REQUEST PORT
   output logic                req_valid,
@@ -32,7 +31,6 @@ module kabru_inflight_queue (
   logic [4:0]  offer;           // next entry for the request register
   logic [4:0]  head;            // oldest entry whose window has not closed
   logic [4:0]  occupancy;
-  logic [4:0]  waiting;
   logic        available;
   logic        load;
 
@@ -42,11 +40,6 @@ module kabru_inflight_queue (
   assign load = available && (!req_valid || req_ready);
   assign head_tag = entry[head[3:0]];
 
-  // Requests offered but not yet taken do not count as issued, and a window
-  // that the writer reports closed this cycle no longer waits.
-  assign waiting = offer - head - {4'd0, req_valid} - {4'd0, pop};
-  assign waiting_one = waiting == 5'd1;
-  assign waiting_many = waiting > 5'd1;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -122,6 +115,14 @@ module kabru_inflight_queue (
       req_valid <= 1'b0;
     end else begin
       req_valid <= load || (req_valid && !req_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+    end else begin
+      request_taken <= req_valid && req_ready;
     end
   end
 

@@ -221,32 +221,28 @@ module kabru_me
 
   // IN-FLIGHT QUEUE AND REQUEST PORT
   logic [27:0] head_tag;
-  logic        waiting_one;
-  logic        waiting_many;
+  logic        request_taken;
 
   kabru_inflight_queue u_inflight_queue (
-    .clk          (clk),
-    .rst_n        (logic_rst_n),
-    .port_rst_n   (port_rst_n),
-    .scan_en      (scan_en),
-    .push         (push),
-    .push_tag     (push_tag),
-    .room         (queue_room),
-    .pop          (block_closed),
-    .head_tag     (head_tag),
-    .waiting_one  (waiting_one),
-    .waiting_many (waiting_many),
-    .req_valid    (req_valid),
-    .req_data     (req_data),
-    .req_ready    (req_ready)
+    .clk           (clk),
+    .rst_n         (logic_rst_n),
+    .port_rst_n    (port_rst_n),
+    .scan_en       (scan_en),
+    .push          (push),
+    .push_tag      (push_tag),
+    .room          (queue_room),
+    .pop           (block_closed),
+    .head_tag      (head_tag),
+    .request_taken (request_taken),
+    .req_valid     (req_valid),
+    .req_data      (req_data),
+    .req_ready     (req_ready)
   );
 
   // WINDOW WRITER
   logic                 late_ok;
   logic [1:0]           release_set;
-  logic                 vector_room;
-  logic                 vector_room_two;
-  logic                 block_accepted;
+  logic                 vector_popped;
   logic                 block_set;
   logic [3:0]           block_slot;
   logic [1:0]           reference_write;
@@ -269,13 +265,10 @@ module kabru_me
     .win_tvalid        (win_tvalid),
     .win_tlast         (win_tlast),
     .win_tready        (win_tready),
-    .waiting_one       (waiting_one),
-    .waiting_many      (waiting_many),
+    .request_taken     (request_taken),
+    .vector_popped     (vector_popped),
     .late_ok           (late_ok),
     .release_set       (release_set),
-    .vector_room       (vector_room),
-    .vector_room_two   (vector_room_two),
-    .block_accepted    (block_accepted),
     .block_closed      (block_closed),
     .block_set         (block_set),
     .block_slot        (block_slot),
@@ -564,9 +557,7 @@ module kabru_me
     .vector_level    (vector_level),
     .vector_x        (vector_x),
     .vector_y        (vector_y),
-    .block_accepted  (block_accepted),
-    .vector_room     (vector_room),
-    .vector_room_two (vector_room_two),
+    .vector_popped   (vector_popped),
     .vectors_idle    (vectors_idle),
     .vectors_sent    (vectors_sent),
     .vec_valid       (vec_valid),

@@ -49,15 +49,21 @@ module kabru_search_control
   // in cycle L + 2 puts the first read in cycle L + 4.
   assign launch = waiting_valid[0] && (!active || count == 6'd63);
 
+  logic [1:0] waiting_valid_next;
+
+  always_comb begin
+    if (launch) begin
+      waiting_valid_next = {waiting_valid[1] && block_closed, waiting_valid[1] || block_closed};
+    end else begin
+      waiting_valid_next = {waiting_valid[1] || (waiting_valid[0] && block_closed), waiting_valid[0] || block_closed};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       waiting_valid <= 2'b00;
     end else begin
-      if (launch) begin
-        waiting_valid <= {waiting_valid[1] && block_closed, waiting_valid[1] || block_closed};
-      end else begin
-        waiting_valid <= {waiting_valid[1] || (waiting_valid[0] && block_closed), waiting_valid[0] || block_closed};
-      end
+      waiting_valid <= waiting_valid_next;
     end
   end
 
@@ -86,17 +92,31 @@ module kabru_search_control
   logic [3:0]  search_slot;
   logic [27:0] search_tag;
   logic        search_error;
+  logic        active_next;
+  logic [5:0]  count_next;
+  logic        search_set_next;
+
+  always_comb begin
+    active_next = active;
+    count_next = count;
+    if (launch) begin
+      active_next = 1'b1;
+      count_next = 6'd0;
+    end else if (active) begin
+      active_next = count != 6'd63;
+      count_next = count + 6'd1;
+    end
+  end
+
+  assign search_set_next = launch ? waiting_set[0] : search_set;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
       count  <= 6'd0;
-    end else if (launch) begin
-      active <= 1'b1;
-      count  <= 6'd0;
-    end else if (active) begin
-      active <= count != 6'd63;
-      count  <= count + 6'd1;
+    end else begin
+      active <= active_next;
+      count  <= count_next;
     end
   end
 
@@ -114,11 +134,20 @@ module kabru_search_control
   end
 
   // WRITER HOLD-OFFS
-  // The counter runs one cycle ahead of the reads, so a count of 60 here means
-  // the read of S + 60 happens next cycle, and a count of 62 lets the next
-  // block of the set in at S + 63.
-  assign late_ok = !waiting_valid[0] && !(active && count < 6'd60);
-  assign release_set = {active && count == 6'd62 && search_set, active && count == 6'd62 && !search_set};
+  // The counter runs one cycle ahead of the reads, so a count of 60 means the
+  // read of S + 60 happens next cycle, and a count of 62 lets the next block
+  // of the set in at S + 63. Both are registered from the next state, because
+  // the writer sits at the far end of the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_ok     <= 1'b1;
+      release_set <= 2'b00;
+    end else begin
+      late_ok     <= !waiting_valid_next[0] && !(active_next && count_next < 6'd60);
+      release_set <= {active_next && count_next == 6'd62 && search_set_next,
+                      active_next && count_next == 6'd62 && !search_set_next};
+    end
+  end
 
   // BANK ADDRESSES
   // Bank b serves window row r + 8 g + ((b - r) mod 8), word 4 x + g + r[3] + (b < r mod 8).

@@ -53,6 +53,10 @@ module kabru_status (
   end
 
   // BUSY AND STICKY FLAGS
+  logic ending;     // the last vector of the bracket has been counted as sent
+
+  assign ending = sequencer_done && blocks_idle && vectors_idle;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy               <= 1'b0;
@@ -63,18 +67,20 @@ module kabru_status (
       start_refused      <= 1'b0;
       framing_error_seen <= 1'b0;
     end else begin
-      busy               <= busy && !(sequencer_done && blocks_idle && vectors_idle);
+      busy               <= busy && !ending;
       start_refused      <= start_refused || start;
       framing_error_seen <= framing_error_seen || framing_error;
     end
   end
 
   // STATUS WORD
+  // busy is taken as it falls, so that the word never counts the last vector
+  // while it still shows the bracket running.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status <= 32'd0;
     end else begin
-      status <= {vectors_sent, 10'd0, level, 1'd0, framing_error_seen, start_refused, busy};
+      status <= {vectors_sent, 10'd0, level, 1'd0, framing_error_seen, start_refused, busy && !ending};
     end
   end
 

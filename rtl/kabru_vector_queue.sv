@@ -21,9 +21,7 @@ module kabru_vector_queue
   output logic [8:0]            vector_y,
 
   // CREDITS
-  input  logic                  block_accepted,
-  output logic                  vector_room,
-  output logic                  vector_room_two,
+  output logic                  vector_popped,
   output logic                  vectors_idle,
   output logic [15:0]           vectors_sent,
 
@@ -58,7 +56,6 @@ module kabru_vector_queue
   logic [1:0]           write_pointer;
   logic [1:0]           read_pointer;
   logic [2:0]           count;
-  logic [2:0]           pending;     // accepted blocks whose vector has not been popped
   logic                 vector_taken;
   logic                 load;
 
@@ -69,7 +66,7 @@ module kabru_vector_queue
       write_pointer <= 2'd0;
       read_pointer  <= 2'd0;
       count         <= 3'd0;
-      pending       <= 3'd0;
+      vector_popped <= 1'b0;
     end else begin
       if (best_valid) begin
         write_pointer <= write_pointer + 2'd1;
@@ -77,8 +74,8 @@ module kabru_vector_queue
       if (load) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      count   <= count + {2'd0, best_valid} - {2'd0, load};
-      pending <= pending + {2'd0, block_accepted} - {2'd0, load};
+      count         <= count + {2'd0, best_valid} - {2'd0, load};
+      vector_popped <= load;
     end
   end
 
@@ -103,9 +100,6 @@ module kabru_vector_queue
     assign entry[i] = stored;
   end
 
-  // A block that the writer reports opened this cycle already holds a place.
-  assign vector_room = pending + {2'd0, block_accepted} < 3'(DEPTH);
-  assign vector_room_two = pending + {2'd0, block_accepted} < 3'(DEPTH - 1);
   assign vectors_idle = count == 3'd0 && !vec_valid && !vector_taken;
 
   // SENT COUNT

@@ -21,15 +21,14 @@ module kabru_window_writer
   output logic                    win_tready,
 
   // HOLD-OFF CONDITIONS
-  input  logic                    waiting_one,      // exactly one issued request has no window
-  input  logic                    waiting_many,     // two or more
+  // Each comes from a register in the east of the spine, so that it has the
+  // whole cycle to reach the writer.
+  input  logic                    request_taken,    // a request left on req_ in the cycle before
+  input  logic                    vector_popped,    // a vector entered the vec_ port register in the cycle before
   input  logic                    late_ok,          // a 47th beat may be taken next cycle
   input  logic [1:0]              release_set,
-  input  logic                    vector_room,      // the vector queue can take one more block
-  input  logic                    vector_room_two,  // and one after that
 
   // BLOCKS
-  output logic                    block_accepted,
   output logic                    block_closed,
   output logic                    block_set,
   output logic [3:0]              block_slot,
@@ -44,6 +43,7 @@ module kabru_window_writer
 );
 
   localparam int LAST_BEAT = BEATS - 1;
+  localparam int VECTOR_DEPTH = 4;      // entries of the vector queue
 
   // BEAT STATE
   logic [5:0] beat;             // index of the next beat in its block
@@ -124,17 +124,15 @@ module kabru_window_writer
     end
   end
 
-  // BLOCK EVENTS
-  // Opened and closed blocks are reported one cycle late from registers, so
-  // the window port's inputs stop at the writer. The in-flight queue, the
-  // vector queue and the search control count the pending event themselves.
+  // CLOSED BLOCKS
+  // A closed block is reported a cycle late from registers, so that the window
+  // port's inputs stop at the writer. The in-flight queue pops and the search
+  // control queues the block in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_accepted <= 1'b0;
-      block_closed   <= 1'b0;
+      block_closed <= 1'b0;
     end else begin
-      block_accepted <= opening;
-      block_closed   <= closing;
+      block_closed <= closing;
     end
   end
 
@@ -143,6 +141,33 @@ module kabru_window_writer
     block_slot  <= current_slot;
     block_error <= !(last_beat && win_tlast);
   end
+
+  // OUTSTANDING REQUESTS AND VECTORS
+  // The writer counts the issued requests that have no window yet and the
+  // accepted blocks whose vector has not entered the vec_ port register. Both
+  // counts learn of the far port a cycle late, which only holds win_tready
+  // low a cycle longer.
+  logic [4:0] windows_owed;
+  logic [2:0] vectors_owed;
+  logic       waiting_one;
+  logic       waiting_many;
+  logic       vector_room;
+  logic       vector_room_two;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      windows_owed <= 5'd0;
+      vectors_owed <= 3'd0;
+    end else begin
+      windows_owed <= windows_owed + {4'd0, request_taken} - {4'd0, closing};
+      vectors_owed <= vectors_owed + {2'd0, opening} - {2'd0, vector_popped};
+    end
+  end
+
+  assign waiting_one = windows_owed == 5'd1;
+  assign waiting_many = windows_owed > 5'd1;
+  assign vector_room = vectors_owed < 3'(VECTOR_DEPTH);
+  assign vector_room_two = vectors_owed < 3'(VECTOR_DEPTH - 1);
 
   // READY
   // win_tready is a register, so every rule is applied to the state that the
@@ -237,10 +262,42 @@ module kabru_window_writer
   end
 
   // CONVERSION
+  // The conversion takes two cycles, with the exclusion flag and the scaled
+  // value registered between them. The last window row's write still reaches
+  // its bank a cycle before the first search read.
+  logic                stage_valid;
+  logic                stage_reference;
+  logic [4:0]          stage_row;
+  logic                stage_set;
+  logic [3:0]          stage_slot;
+  logic                stage_clk;
   logic [8*WINDOW-1:0] codes;
+
+  kabru_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= beat_valid;
+    end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    stage_reference <= beat_reference;
+    stage_row       <= beat_row;
+    stage_set       <= beat_set;
+    stage_slot      <= beat_slot;
+  end
 
   for (genvar lane = 0; lane < WINDOW; lane++) begin : g_lane
     kabru_pixel_convert u_convert (
+      .clk    (stage_clk),
       .sample (beat_samples[12*lane +: 12]),
       .white  (beat_white),
       .shift  (beat_shift),
@@ -255,7 +312,7 @@ module kabru_window_writer
 
   kabru_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (beat_valid || !rst_n),
+    .enable      (stage_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
@@ -266,14 +323,14 @@ module kabru_window_writer
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      reference_write[s] = beat_valid && beat_reference && beat_set == s[0];
+      reference_write[s] = stage_valid && stage_reference && stage_set == s[0];
       for (int b = 0; b < BANKS; b++) begin
-        bank_write[BANKS*s+b] = beat_valid && !beat_reference && beat_set == s[0] && beat_row[2:0] == b[2:0];
+        bank_write[BANKS*s+b] = stage_valid && !stage_reference && stage_set == s[0] && stage_row[2:0] == b[2:0];
       end
     end
   end
 
-  assign reference_address = {beat_slot, beat_row[3:0]};
-  assign bank_address = {beat_slot, beat_row[4:3]};
+  assign reference_address = {stage_slot, stage_row[3:0]};
+  assign bank_address = {stage_slot, stage_row[4:3]};
 
 endmodule
