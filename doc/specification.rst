@@ -216,9 +216,12 @@ Let ``L(n)`` be the cycle in which block ``n``'s last beat is accepted and
 
 ``S(n) = max(L(n) + 4, S(n-1) + 64)``
 
-so the searches of two blocks never overlap, even after a short block. The
-write of a beat reaches its bank by the end of the third cycle after its
-handshake, so ``D = 4`` leaves one cycle of margin.
+so the searches of two blocks never overlap, even after a short block. A
+beat accepted in cycle ``L`` is converted over cycles ``L + 1`` and ``L + 2``
+and written into its bank at the end of cycle ``L + 3``. The first search read
+takes its bank at the end of cycle ``L + 4``, so with ``D = 4`` the last row
+is written one cycle before it can be read, and no bank sees a write and a
+read in the same cycle.
 
 The window writer holds ``win_tready`` low:
 
