@@ -183,3 +183,75 @@ handoff: tile-views top-views
 	  cp $(BUILD)/$$design/views/$$design.lef $(BUILD)/$$design/views/$${design}_*.lib $(HANDOFF)/$$design/ || exit 1; \
 	done
 	@ls -l $(HANDOFF)/*
+
+# ---------------------------------------------------------------------------
+# PROJECT CHECKS
+# Checks that sign-off does not make. Flat timing and the rotator run in sta
+# through the flow's run target, which gives them the platform's library
+# lists, one session for each mode and corner.
+STA ?= $(shell command -v sta)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast typical
+top_check = $(call orfs,kabru_me,top) run TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results \
+  RUN_SCRIPT=$(CURDIR)/checks/$(1).tcl RUN_LOG_NAME_STEM=check_$(1)$(if $(2),_$(2))
+figures = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/design_figures.tcl \
+  RUN_LOG_NAME_STEM=check_figures_$(3) FIGURES_CORNER=$(3)
+
+.PHONY: top-flat-timing top-rotator tile-figures top-figures
+.PHONY: tile-scan-flush top-scan-flush top-four-state checks
+
+top-flat-timing: top-final tile-final
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call top_check,flat_timing,$${mode}_$$corner) OPENROAD_EXE=$(STA) \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
+	done; done; exit $$status
+
+top-rotator: top-final tile-final
+	$(call top_check,rotator_nets)
+	$(call top_check,rotator) OPENROAD_EXE=$(STA)
+
+tile-figures: tile-final
+	$(call figures,kabru_tile,tile,slow)
+	$(call figures,kabru_tile,tile,fast)
+
+top-figures: top-final
+	$(call figures,kabru_me,top,slow)
+	$(call figures,kabru_me,top,fast)
+
+tile-scan-flush: tile-final
+	$(PYTHON) checks/scan_flush.py --top kabru_tile --chains 4 \
+	  --work $(BUILD)/checks/tile_scan_flush $(BUILD)/kabru_tile/results/6_final.v
+
+top-scan-flush: top-final tile-final
+	$(PYTHON) checks/scan_flush.py --top kabru_me --chains 37 \
+	  --model models/fakeram7_64x256.sv --model models/fakeram_256x128.sv --model models/fakeram_256x64.sv \
+	  --work $(BUILD)/checks/top_scan_flush $(BUILD)/kabru_me/results/6_final.v $(BUILD)/kabru_tile/results/6_final.v
+
+top-four-state:
+	$(PYTHON) checks/four_state.py --work $(BUILD)/checks/top_four_state
+
+# Every project check, each run to its end so that one failure hides no other.
+checks:
+	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures \
+	    top-flat-timing top-rotator top-scan-flush; do \
+	  $(MAKE) --no-print-directory $$check || { echo "check $$check failed"; status=1; }; \
+	done; exit $$status
+
+# ---------------------------------------------------------------------------
+# FULL SIGN-OFF
+# From a clean checkout: the tile to GDS and its views, the engine against
+# them, then sign-off of both levels and the project checks. Each step is its
+# own make, so that the engine's configuration finds the routed tile's views.
+.PHONY: top-signoff signoff
+
+top-signoff: top-final
+	signoff run signoff/kabru_me.toml -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me
+
+signoff:
+	$(MAKE) --no-print-directory tile-views
+	$(MAKE) --no-print-directory top-views
+	@status=0; \
+	$(MAKE) --no-print-directory tile-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

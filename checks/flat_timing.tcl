@@ -1,0 +1,53 @@
+proc fail {message} {
+  puts "flat_timing $::env(FLAT_MODE) $::env(FLAT_CORNER): FAIL $message"
+  exit 1
+}
+
+source [file join [file dirname [info script]] flat_design.tcl]
+set run flat_${mode}_$corner
+
+# ANNOTATION
+# The clock tree's dummy loads drive no net and are left out. Every other
+# driver, input ports too, must be annotated in full.
+set annotation $reports/$run.annotation.rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set section ""
+set counted {}
+set missing {}
+foreach line [split [read [open $annotation]] "\n"] {
+  if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    lappend counted $section
+  } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+    if {[string first / $driver] < 0 || [get_nets -quiet -of_objects [get_pins $driver]] ni {"" NULL}} {
+      lappend missing $driver
+    }
+  } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+    lappend missing $driver
+  }
+}
+if {[llength $counted] != 2} {
+  fail "unparsed annotation report $annotation"
+}
+if {[llength $missing]} {
+  fail "[llength $missing] loaded drivers without full parasitics, first [lindex $missing 0] ($annotation)"
+}
+
+# PATHS
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $reports/$run.setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $reports/$run.hold_ends.rpt
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 > $reports/$run.setup.rpt
+report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 > $reports/$run.hold.rpt
+
+# SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+foreach {check slack} [list setup $setup hold $hold] {
+  if {abs($slack) > 1e20} {
+    fail "no $check paths"
+  }
+}
+set summary [format "setup %+.1f ps, hold %+.1f ps" $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  fail "negative slack: $summary (paths in $reports/$run.*.rpt)"
+}
+puts "flat_timing $mode $corner: PASS $summary"
