@@ -1,6 +1,7 @@
 TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
 RTL := $(PROJECT_ROOT)/rtl
+export FLOW_COMMON := $(PROJECT_ROOT)/flow/common
 
 export PLATFORM = asap7
 export DESIGN_NAME = kabru_me
@@ -64,3 +65,16 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
+
+# CLOCK TREE
+# The tree is built for the registers and clock gates. The tiles and SRAMs
+# join it afterwards, each where the arrival suits it.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export PROJECT_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl

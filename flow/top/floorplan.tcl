@@ -135,3 +135,26 @@ foreach field [macros_of fakeram_256x64 2] {
     place $field $field_left [expr {$spine_middle - $field_height}] R0
   }
 }
+
+# WINDOW WRITER
+# The writer's registers are held west of the first bank column, next to the
+# window pins. Left free, the placer drew its state 530 um east towards the
+# queues whose conditions it reads, and win_tvalid then crossed the die before
+# its first gate. Those conditions come from registers and have the whole
+# cycle to travel west.
+set writer_right [expr {[lindex $column_left 0] - 4.0}]
+set region [odb::dbRegion_create $block writer_region]
+odb::dbBox_create $region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu $spine_bottom] \
+  [ord::microns_to_dbu $writer_right] [ord::microns_to_dbu $spine_top]
+set group [odb::dbGroup_create $region writer_group]
+set writer_registers 0
+foreach inst [$block getInsts] {
+  if {[string match u_window_writer.* [$inst getName]]} {
+    $group addInst $inst
+    incr writer_registers
+  }
+}
+if {$writer_registers < 600} {
+  error "only $writer_registers window writer registers found"
+}
+puts [format "Window writer: %d registers west of x = %.1f um" $writer_registers $writer_right]
