@@ -49,6 +49,10 @@ load_ff = 5.0
 # taken with only every third landing fed, 32.4 um apart on each of the nine
 # strap pairs, close to the 30 um feed pitch of the integration notes (Power).
 [power]
+# Power is taken over the workload bracket alone, since the workload run
+# goes on with further brackets for the bench.
+from_ns = "bracket_start_ns"
+to_ns = "bracket_end_ns"
 sources.VDD = [
   ["M6", 8.1, 4.158], ["M6", 40.5, 4.158], ["M6", 72.9, 4.158], ["M6", 105.3, 4.158],
   ["M6", 8.1, 10.218], ["M6", 40.5, 10.218], ["M6", 72.9, 10.218], ["M6", 105.3, 10.218],

@@ -1133,6 +1133,7 @@ module kabru_me_tb;
     realtime end_ns;
     longint start_cycle;
     int block_cycles;
+    string penalty_cases [2] = '{"exclusions", "penalty0"};
     load_case(case_name == "" ? "workload" : case_name);
     write_settings(case_settings);
     full_rate();
@@ -1153,6 +1154,14 @@ module kabru_me_tb;
       fail($sformatf("vector latency %0d to %0d, the specification gives %0d", latency_min, latency_max, VECTOR_LATENCY));
     if (block_cycles > BLOCK_PERIOD)
       fail($sformatf("%0d cycles per block, the specification gives %0d", block_cycles, BLOCK_PERIOD));
+
+    // excluded pairs in every lane, penalties of all ones and all zeros
+    foreach (penalty_cases[i]) begin
+      load_case(penalty_cases[i]);
+      write_settings(case_settings);
+      start_bracket();
+      finish_bracket(1000);
+    end
   endtask
 
   // TEST: RANDOM READY
@@ -1438,6 +1447,8 @@ module kabru_me_tb;
     int lengths [11] = '{1, 2, 15, 16, 17, 30, 45, 46, 1, 1, 3};
     int held [4];
     int follower_lengths [4] = '{2, 2, 1, 1};
+    int late_positions [4] = '{39, 42, 48, 53};
+    int late_lengths [4] = '{14, 14, 19, 19};
     load_case(case_name == "" ? "workload" : case_name);
     write_settings(case_settings);
     full_rate();
@@ -1469,6 +1480,35 @@ module kabru_me_tb;
         fail($sformatf("short block %0d closed %0d cycles after the idle engine's block, sent in %0d",
                        held[i] + 1, close_cycle[held[i] + 1] - close_cycle[held[i]], follower_lengths[i]));
       if (!short_predicted[held[i] + 1]) fail($sformatf("slot of short block %0d not written in the bracket", held[i] + 1));
+    end
+    clear_shapes();
+
+    // One-beat windows under vector back-pressure. In each episode vec_ready
+    // stays low from a vector on, and a held one-beat window comes one block
+    // later than in the episode before, so that one episode finds the vector
+    // queue a single block short of full, whatever its depth.
+    if (level_width[0] * level_height[0] < 64) fail("early_tlast needs 64 level-0 blocks");
+    check_timing = 1'b0;
+    for (int i = 0; i < 6; i++) begin
+      window_hold[level0_first + 11 * i + 2] = 150;
+      window_shape[level0_first + 11 * i + 2] = 1;
+    end
+
+    // Windows that end within the reference rows or the first window rows,
+    // at both parities, in slots written earlier in the bracket. Their
+    // searches show any bank row written from a reference beat.
+    foreach (late_lengths[i]) window_shape[level0_first + late_positions[i]] = late_lengths[i];
+    start_bracket();
+    for (int i = 0; i < 6; i++) begin
+      wait_vectors(level0_first + 10 * i);
+      vector_stall = 700;
+    end
+    finish_bracket(500);
+    if (short_blocks != 10 || long_blocks != 0)
+      fail($sformatf("%0d short and %0d long blocks seen, 10 and 0 sent", short_blocks, long_blocks));
+    foreach (late_positions[i]) begin
+      if (!short_predicted[level0_first + late_positions[i]])
+        fail($sformatf("slot of short block %0d not written in the bracket", level0_first + late_positions[i]));
     end
     clear_shapes();
   endtask

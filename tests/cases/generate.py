@@ -337,6 +337,98 @@ def lanes():
     return settings, references, brackets
 
 
+# Excluded pairs in the winning candidates. Three reference rows of every
+# level-0 block hold one run of excluded pixels each, of the lengths in
+# EXCLUDED_RUNS, which adds the same penalty to every candidate, and up to
+# EXCLUDED_WINDOW_PIXELS pixels of the winning candidate are excluded in the
+# bracket alone. A bracket pixel is excluded only
+# off the image edge, which the fetch repeats, and where no other block's
+# winning candidate reads it, so that each winning cost has at most 15 penalties.
+EXCLUDED_RUNS = ((5, 6), (2, 3), (2, 3))
+EXCLUDED_WINDOW_PIXELS = 3
+
+
+def winning_area(bx, by, width, height):
+    """Return the bracket pixels that block (bx, by) reads at its lane_target offset."""
+    dx, dy = lane_target(bx, by)
+    xs = {clip(model.BLOCK * bx + dx + x, 0, model.BLOCK * width - 1) for x in range(model.BLOCK)}
+    ys = {clip(model.BLOCK * by + dy + y, 0, model.BLOCK * height - 1) for y in range(model.BLOCK)}
+    return {(x, y) for x in xs for y in ys}
+
+
+def exclusion_case(seed, penalty, moved_share=0.0):
+    rng = random.Random(seed)
+    settings = model.make_settings(8, 8, 4000, 0, 4000, 0, penalty)
+    sizes = model.level_sizes(settings.width, settings.height)
+
+    # dark and bright samples, so that a wrong candidate costs about 100 per pair
+    brackets = []
+    for width, height in sizes:
+        brackets.append([
+            [rng.choice((rng.randint(0, 600), rng.randint(3400, 3999))) for _ in range(model.BLOCK * width)]
+            for _ in range(model.BLOCK * height)
+        ])
+
+    width, height = sizes[0]
+    areas = {(bx, by): winning_area(bx, by, width, height) for by in range(height) for bx in range(width)}
+    runs = {}
+    bracket = brackets[0]
+    for bx, by in areas:
+        rows = rng.sample(range(model.BLOCK), len(EXCLUDED_RUNS) + EXCLUDED_WINDOW_PIXELS)
+        runs[(bx, by)] = []
+        for row, lengths in zip(rows, EXCLUDED_RUNS):
+            length = rng.randint(*lengths)
+            runs[(bx, by)].append((row, rng.randint(0, model.BLOCK - length), length))
+
+        # window pixels excluded in the bracket alone
+        dx, dy = lane_target(bx, by)
+        for row in rows[len(EXCLUDED_RUNS):]:
+            x = model.BLOCK * bx + dx + rng.randrange(model.BLOCK)
+            y = model.BLOCK * by + dy + row
+            inside = 0 < x < model.BLOCK * width - 1 and 0 < y < model.BLOCK * height - 1
+            if inside and not any((x, y) in other for block, other in areas.items() if block != (bx, by)):
+                bracket[y][x] = SAMPLE_LIMIT
+
+    # references copied from the bracket below the white level, then the runs
+    references = [None, None, None]
+    parents = None
+    for level in model.LEVELS:
+        width, height = sizes[level]
+        bracket = brackets[level]
+        reference = blank(model.BLOCK * width, model.BLOCK * height)
+        for by in range(height):
+            for bx in range(width):
+                parent = (0, 0) if parents is None else parents[(bx >> 2, by >> 2)]
+                target = lane_target(bx, by) if level == 0 else (0, 0)
+                shift_x = 4 * parent[0] + target[0]
+                shift_y = 4 * parent[1] + target[1]
+                for y in range(model.BLOCK * by, model.BLOCK * (by + 1)):
+                    row = bracket[clip(y + shift_y, 0, len(bracket) - 1)]
+                    for x in range(model.BLOCK * bx, model.BLOCK * (bx + 1)):
+                        sample = row[clip(x + shift_x, 0, len(row) - 1)]
+                        reference[y][x] = clip(sample + rng.randint(-24, 24), 0, 3999)
+
+                        # moved pixels put large differences into the winning row sums
+                        if level == 0 and moved_share and rng.random() < moved_share:
+                            step = rng.randint(512, 2000)
+                            reference[y][x] += step if reference[y][x] < 2000 else -step
+                if level == 0:
+                    for row, start, length in runs[(bx, by)]:
+                        for x in range(start, start + length):
+                            reference[model.BLOCK * by + row][model.BLOCK * bx + x] = SAMPLE_LIMIT
+        references[level] = reference
+        _, parents = model.run_level(settings, level, reference, bracket, parents)
+    return settings, references, brackets
+
+
+def exclusions():
+    return exclusion_case(7705, SAMPLE_LIMIT)
+
+
+def penalty0():
+    return exclusion_case(7717, 0, moved_share=0.3)
+
+
 CASES = {
     "workload": workload,
     "small": small,
@@ -345,6 +437,8 @@ CASES = {
     "flat": flat,
     "ties": ties,
     "lanes": lanes,
+    "exclusions": exclusions,
+    "penalty0": penalty0,
 }
 
 
@@ -407,6 +501,10 @@ def summarize(name, settings, reference_levels, bracket_levels, results):
         "lanes": all(result.offset == lane_target(result.bx, result.by) and result.cost < model.COST_LIMIT
                      for result in results if result.level == 0)
         and max(result.cost for result in results) >= 1 << 15,
+        "exclusions": all(result.offset == lane_target(result.bx, result.by)
+                          and 9 * settings.penalty <= result.cost < model.COST_LIMIT
+                          for result in results if result.level == 0),
+        "penalty0": all(result.offset == lane_target(result.bx, result.by) for result in results if result.level == 0),
     }
     if not checks.get(name, True):
         raise CaseError(f"{name}: generated data lacks the property the case is for")
