@@ -1,0 +1,50 @@
+Mutant survivors
+================
+
+``signoff run ... --only lock,design,bench,mutants`` at both levels, on the
+bench of commit "Bench: exclusion and zero-penalty brackets" and the RTL of
+"Specification: the two-cycle conversion".
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - before
+     - after
+   * - kabru_tile, the tile's own modules
+     - 25 of 30
+     - 30 of 30
+   * - kabru_tile, control
+     - 15 of 20
+     - 15 of 20
+   * - kabru_me, all modules
+     - 28 of 30
+     - 28 of 30
+   * - kabru_me, control
+     - 17 of 20
+     - 18 of 20
+
+The five tile survivors (penalty bit 6 in the lane-5 select, a carry-save
+majority bit and an xor bit, ``row_carry[14]`` and the exclusion flag of
+window pixel 17) are caught by the ``exclusions`` and ``penalty0`` brackets of
+the workload run. The top's ``vector_room_two`` survivor is caught by the
+one-beat windows under back-pressure in ``early_tlast``.
+
+Survivors left
+--------------
+
+We could not find a test at the ports for these. Each stays a listed
+weakness of the bench, argued here and not proved.
+
+- Top, a bank macro enabled while idle. The read data is captured only on
+  ``cut_valid``, one cycle after a real read.
+- Top, the read-register clock gates opened in reset or every cycle. The
+  registers then take data that the rotator passes on only while valid.
+- Top, the slot of the search control's second waiting entry. A block's first
+  beat waits until its set's previous search has issued its last read, so a
+  block closes only after its predecessor has launched, and the second entry
+  is never filled.
+- Tile control draw, five survivors: the terms and result gates always open,
+  the cost gate not held open in reset, and ``terms_valid`` stuck at 1. The
+  cost accumulator restarts on ``in_first``, and ``out_cost`` changes only
+  while ``out_valid`` is low.
