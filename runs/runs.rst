@@ -99,3 +99,48 @@ without taps.
      - 0
      - not run
      - 
+   * - top_closure, run E
+     - kabru_me
+     - placement
+     - -106
+     - -8,046
+     - not run
+     - not run
+     - not run
+     - 
+   * - top_closure, run F
+     - kabru_me
+     - placement
+     - -587
+     - -6,638
+     - not run
+     - not run
+     - not run
+     - 
+   * - top_closure, run G
+     - kabru_me
+     - placement
+     - -192
+     - -3,338
+     - not run
+     - not run
+     - not run
+     - 
+   * - top_closure, run H
+     - kabru_me
+     - placement
+     - -218
+     - -6,193
+     - not run
+     - not run
+     - not run
+     - 
+   * - top_closure, run C3
+     - kabru_me
+     - clock tree, setup repair only
+     - -275
+     - -49,954
+     - -306
+     - 
+     - 
+     - 

@@ -12,7 +12,7 @@ kabru_tile,excepted_endpoints,0
 kabru_tile,exceptions,1
 kabru_tile,hold_slack_ns,0.007941
 kabru_tile,period_ns,1
-kabru_tile,power_mw,9.20922
+kabru_tile,power_mw,10.224
 kabru_tile,setup_slack_ns,0.005234
 kabru_tile,synth_cells,26805
 kabru_tile,timed_endpoints,7314

@@ -84,4 +84,15 @@ foreach iterm $::macro_clock_pins {
 puts [format "Mean register clock arrival %.1f ps over %d registers, tile insertion %.1f ps" \
   $mean $count $tile_insertion]
 
-source $::env(FLOW_COMMON)/post_cts.tcl
+# TIMING REPAIR
+# Setup only, on the worst endpoints. With the gated branches up to 300 ps
+# after the free ones, hold repair ran out of buffers (RSZ-0060 after 10,684
+# on 3,186 endpoints), so hold is left open in this pass of the flow.
+estimate_parasitics -placement
+repair_timing_helper -setup -repair_tns 0
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

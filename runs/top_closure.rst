@@ -1,0 +1,120 @@
+Top closure, first pass
+=======================
+
+Runs of the top against the routed tile's views, at the slow corner with
+placement parasitics, scan flops and clock gates in. Slack is the flow's own
+(``report_checks`` in a session of the flow), before any timing repair at
+placement and at the start of the repair after the clock tree.
+
+Placement
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and floorplan
+     - WNS (ps)
+     - TNS (ns)
+     - worst endpoints
+   * - D (trial)
+     - ``win_tvalid`` into seven logic levels
+     - -299
+     - -15.8
+     - ``win_tready``, waiting tags
+   * - E
+     - ready rule formed for each value of ``win_tvalid`` and ``win_tlast``,
+       block events registered
+     - -106
+     - -8.0
+     - ``win_tready``, beat counter, slot indices
+   * - F
+     - E with the writer's registers held west of the bank columns
+     - -587
+     - -6.6
+     - ``win_tready`` (path crosses the die twice), vector queue counter
+   * - G
+     - writer keeps its own request and vector counts, registered search
+       hold-offs
+     - -192
+     - -3.3
+     - write data after the conversion
+   * - H
+     - G with the conversion over two cycles
+     - -218
+     - -6.2
+     - first conversion stage, ``beat_white`` and ``beat_shift``
+
+Run E placed the writer's state at x = 530 um, next to the in-flight and
+vector queues whose counts its ready rule read, so ``win_tvalid`` crossed
+530 um of buffered wire (about 350 ps) before its first gate:
+
+::
+
+   400.00  400.00 v input external delay
+    12.66  412.66 v win_tvalid (in)
+    ...
+    77.37  759.39 v place31964/Y (BUFx6f_ASAP7_75t_L)
+    84.85  844.24 v _39491_/Y (AND3x1_ASAP7_75t_R)
+   ...
+  -106.06   slack (VIOLATED)
+
+Holding the writer's registers in a region at the west edge (run F) moved the
+problem: the ready logic now sat east with its inputs and sent its result
+back, and the vector queue's counter was pulled west. The fix was in the RTL.
+Since run G every condition that reaches the writer from the east is a
+single register output, and the writer counts outstanding requests and
+vectors itself, from registered pulses. The region is kept for global
+placement only, since the legaliser keeps every other cell out of a region
+(DPL-0036 on 481 port and repair buffers).
+
+Runs G and H still miss by about 200 ps in the writer. The rest is poor
+placement and fan-out: ``beat_shift`` drives 372 shifter inputs across the
+writer region through six buffer levels (450 ps), and the settings reach
+``beat_white`` from the far end of the spine through eight wire buffers.
+After run H a copy of the settings next to the input register, and the write
+data register left out of the region, were tried in a separate build; that
+trial had not finished placement when this record was written.
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - mean register arrival (ps)
+     - WNS at repair start (ps)
+     - WNS after repair (ps)
+   * - C1
+     - stock tree, SRAMs joined after it
+     - 768
+     - 
+     - -448 (stopped)
+   * - C2
+     - clock wires on M5, levels balanced
+     - 622
+     - -638
+     - -332 (stopped)
+   * - C3
+     - tiles and SRAMs joined after the tree
+     - 573
+     - -708
+     - -293 (stopped at 840 iterations)
+   * - C4
+     - C3 with the clock gates moved up the tree
+     - 673
+     - -843
+     - -501 (stopped)
+
+The tree builder puts the clock gates on the macro tree with the tiles and
+balances that tree to the tiles' insertion from their view. The gates were
+then clocked early and the registers behind them late. In run C3 the
+register clock pins of ``clk`` spread from 500 to 838 ps, with the gated
+branches 150 to 300 ps after the free ones, and the read-register gates'
+enables missed by up to 708 ps. Moving each gate up the tree by its branch's
+latency (C4) brought the registers together but made the enables later still,
+so C3's tree was kept for the first pass. The spread is the top's main
+timing problem. It needs enables that arrive early at the gates, or gates
+placed next to their registers with a tree built from the gates down.
