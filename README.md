@@ -10,32 +10,38 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 ![routed search tile](runs/tile_final.png)
 
-The design is **not signed off**. The tile is routed and its full sign-off
-run is open only on mutants (25 of 30 caught, 26 needed) and on an
-unrecorded figure set. The top level is in trial placement against the routed tile's views, and
-misses setup there by 299 ps on paths from `win_tvalid` (runs/top_trial.rst). The table gives each target with the best
-figure measured so far and the run that made it.
+The design is **not signed off**. The tile signs off: a full run of
+`signoff` on the routed tile gives SIGNOFF PASS (commit "Tile signs off",
+runs/excerpts/tile_signoff.txt). The top level is being taken through its
+first pass. After placement it misses setup by about 200 ps in the window
+writer, and its clock tree leaves the registers behind clock gates up to
+300 ps after the others, so hold is not repaired in this pass
+(runs/top_closure.rst). The table gives each target with the best figure
+measured so far and the run that made it.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench `+test=workload`, signoff `--only bench`, commit "Top RTL timing fixes" |
+| block period | 64 cycles | 64 | bench workload run, tile sign-off run of commit "Tile signs off" |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass | same run |
-| RTL coverage | 90% lines and branches | pass | signoff `--only coverage,mutants`, commit "Top-level RTL" |
-| mutants, top draw | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | signoff `--only coverage,mutants`, commit "Bench: stronger checks" |
-| tile cells | about 24,000 | 26,805 after synthesis | runs/tile_trial.rst |
-| tile utilization | 58% | 58.9% routed | tile sign-off run, runs/tile_signoff.rst |
+| RTL coverage | 90% lines and branches | pass | same run |
+| mutants | 85% | tile 30 of 30 (its own modules); top 28 of 30 and 18 of 20 | same run; top `--only mutants` (runs/mutants.rst) |
+| tile cells | about 24,000 | 26,805 after synthesis | same run |
+| tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
 | tile setup at SS, 1.0 ns | 0 ps or better | +5.2 ps | tile sign-off run |
 | tile hold at FF | 0 ps or better | +7.9 ps | tile sign-off run |
-| tile IR drop | 1% | 0.68% VDD, 0.66% VSS | tile sign-off run |
-| tile DRC, LVS, routing | clean | clean (signoff's own LVS trace) | tile sign-off run |
-| tile clock slew at TT | 60 ps | 40.6 ps | tile sign-off run |
-| top own cells | about 20,000 | about 22,800 (trial synthesis, tiles and SRAMs as black boxes) | trial synthesis |
-| SLVT share | at most 25% per level | tile 0.12% after global route (flow report; own script not written) | runs/tile_trial.rst |
-| top timing, both modes and corners | met | not run; trial placement misses setup | |
-| top IR drop | 2% | not run | |
-| top DRC, LVS | clean | not run | |
-| rotator worst setup slack and longest net | reported | not yet measured | |
+| tile IR drop | 1% | pass | tile sign-off run |
+| tile DRC, LVS, routing, antennas | clean | pass | tile sign-off run |
+| tile power at TT, workload bracket | reported | 10.22 mW | tile sign-off run |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top not measured | checks/design_figures.tcl |
+| top own cells | about 20,000 | 29,091 after synthesis (29,119 cells less 8 tiles and 20 SRAMs) | top synthesis of commit "Writer conditions from east registers" |
+| top setup at SS | 0 ps or better | -275 ps after the tree, setup repair only | runs/top_closure.rst, run C3 |
+| top hold at FF | 0 ps or better | -306 ps after the tree, not repaired | same run |
+| top crossings and structure | listed and clean | pass on the placed top | `--only structure,crossings` on 3_place.odb |
+| top IR drop, DRC, LVS | 2%, clean, clean | not run | |
+| rotator worst setup slack and longest net | reported | not measured (needs the routed top) | |
+| scan flush | every chain shifts | tile 4 chains, placed top 37 chains | checks/scan_flush.py |
+| four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
 
@@ -46,6 +52,7 @@ figure measured so far and the run that made it.
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | generated cases (`tests/cases/`) with their generator and check |
+| `checks/` | the project's own checks, beside sign-off |
 | `flow/` | constraints and OpenROAD-flow-scripts hooks for each level |
 | `signoff/` | sign-off configurations, locked limits and the open items |
 | `doc/` | specification, interface, integration notes and design review |
@@ -55,8 +62,8 @@ figure measured so far and the run that made it.
 
 The project needs the `signoff` command, which is the project's sign-off
 (only SIGNOFF PASS is signed off), and OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator and
-Python 3.
+platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD and its `sta`,
+Verilator, Icarus Verilog and Python 3.
 
 ## Commands
 
@@ -65,7 +72,10 @@ Python 3.
 | `bash .ci/run` | the landing checks, which is the project's test command |
 | `python3 tests/check_cases.py` | regenerates the cases and compares them with the committed ones |
 | `make tile-place`, `make tile-grt`, `make tile-route` | the tile's flow up to that stage |
-| `make top-synth`, `make top-place` | the top's flow up to that stage |
+| `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
+| `make checks` | the project's own checks (flat timing, rotator, figures, scan flush, four-state) |
+| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `signoff run signoff/kabru_me.toml --only lock,design,bench` | the bench on the RTL |
 
 `build/` holds every result and may be a link to a cache folder. Stages are
