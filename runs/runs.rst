@@ -135,6 +135,15 @@ without taps.
      - not run
      - not run
      - 
+   * - top_closure, run I
+     - kabru_me
+     - placement
+     - -185
+     - -2,926
+     - not run
+     - not run
+     - not run
+     - 
    * - top_closure, run C3
      - kabru_me
      - clock tree, setup repair only

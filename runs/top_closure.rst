@@ -44,6 +44,12 @@ Placement
      - -218
      - -6.2
      - first conversion stage, ``beat_white`` and ``beat_shift``
+   * - I
+     - H with a copy of the settings in the writer, and the write data
+       register left out of the writer's region
+     - -185
+     - -2.9
+     - bank read registers behind the segment select
 
 Run E placed the writer's state at x = 530 um, next to the in-flight and
 vector queues whose counts its ready rule read, so ``win_tvalid`` crossed
@@ -72,9 +78,13 @@ Runs G and H still miss by about 200 ps in the writer. The rest is poor
 placement and fan-out: ``beat_shift`` drives 372 shifter inputs across the
 writer region through six buffer levels (450 ps), and the settings reach
 ``beat_white`` from the far end of the spine through eight wire buffers.
-After run H a copy of the settings next to the input register, and the write
-data register left out of the region, were tried in a separate build; that
-trial had not finished placement when this record was written.
+Run I, in a separate build, copies the settings next to the input register
+a cycle after a start and leaves the write data register to the placer. The
+settings paths are gone and the conversion's first stage misses by 93 ps.
+The worst paths are now the read path's: the registered one-hot segment
+select drives 1,472 multiplexer inputs through six buffer levels (590 ps)
+before the bank read registers (-185 ps). The select needs a copy per bank,
+kept apart in synthesis.
 
 Clock tree
 ----------

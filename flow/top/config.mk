@@ -82,5 +82,5 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # The first pass routes with the overflow at the rotator column that global
-# routing leaves after ten rounds, for detailed routing to resolve or report.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# routing leaves, for detailed routing to resolve or report.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose

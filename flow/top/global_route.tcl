@@ -1,3 +1,24 @@
 # Detailed routing took up to 12 ps of hold from the tile's input paths, so
 # the repair at global route keeps 20 ps at the top as well.
 set ::env(HOLD_SLACK_MARGIN) 20
+
+# CLOCK WIRES
+# With the tree's double-spacing rule on its 560 nets, global routing kept
+# overflow at the rotator column and then relaxed the rule one net per ten
+# rounds. The rule is taken off every clock net before routing instead.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "Took the non-default rule off $relaxed clock nets"
+
+# HORIZONTAL LAYERS
+# The overflow that remained (126 on M2, M4 and M6 after five rounds, 11 with
+# these at 0.15) lies in the rotator column and the bank-pair channels, so the
+# west-to-east layers give up less of their tracks.
+set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15
