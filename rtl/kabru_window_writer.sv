@@ -221,6 +221,34 @@ module kabru_window_writer
     end
   end
 
+  // SETTINGS COPY
+  // The bracket's settings are copied next to the input register a cycle
+  // after a start loads them, because they come from the far end of the
+  // spine. No beat can arrive that early, since every window answers a
+  // request that the bracket has issued and the port has taken.
+  logic        copy_load;
+  logic [11:0] copy_reference_white;
+  logic [3:0]  copy_reference_shift;
+  logic [11:0] copy_bracket_white;
+  logic [3:0]  copy_bracket_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      copy_load <= 1'b0;
+    end else begin
+      copy_load <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_load) begin
+      copy_reference_white <= reference_white;
+      copy_reference_shift <= reference_shift;
+      copy_bracket_white   <= bracket_white;
+      copy_bracket_shift   <= bracket_shift;
+    end
+  end
+
   // INPUT REGISTER
   logic                 beat_valid;
   logic                 beat_reference;
@@ -254,8 +282,8 @@ module kabru_window_writer
     beat_row       <= beat < 6'(REFERENCE_ROWS) ? beat[4:0] : 5'(beat - 6'(REFERENCE_ROWS));
     beat_set       <= current_set;
     beat_slot      <= current_slot;
-    beat_white     <= beat < 6'(REFERENCE_ROWS) ? reference_white : bracket_white;
-    beat_shift     <= beat < 6'(REFERENCE_ROWS) ? reference_shift : bracket_shift;
+    beat_white     <= beat < 6'(REFERENCE_ROWS) ? copy_reference_white : copy_bracket_white;
+    beat_shift     <= beat < 6'(REFERENCE_ROWS) ? copy_reference_shift : copy_bracket_shift;
     for (int lane = 0; lane < WINDOW; lane++) begin
       beat_samples[12*lane +: 12] <= win_tdata[16*lane +: 12];
     end

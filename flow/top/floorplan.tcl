@@ -137,8 +137,9 @@ foreach field [macros_of fakeram_256x64 2] {
 }
 
 # WINDOW WRITER
-# The writer's registers are held west of the first bank column, next to the
-# window pins. Left free, the placer drew its state 530 um east towards the
+# The writer's registers but the write data are held west of the first bank
+# column, next to the window pins. The write data register drives all
+# eighteen macros and is left to the placer. Left free, the placer drew its state 530 um east towards the
 # queues whose conditions it reads, and win_tvalid then crossed the die before
 # its first gate. Those conditions come from registers and have the whole
 # cycle to travel west.
@@ -149,12 +150,12 @@ odb::dbBox_create $region [ord::microns_to_dbu $core_left] [ord::microns_to_dbu 
 set group [odb::dbGroup_create $region writer_group]
 set writer_registers 0
 foreach inst [$block getInsts] {
-  if {[string match u_window_writer.* [$inst getName]]} {
+  if {[string match u_window_writer.* [$inst getName]] && ![string match u_window_writer.write_data* [$inst getName]]} {
     $group addInst $inst
     incr writer_registers
   }
 }
-if {$writer_registers < 600} {
+if {$writer_registers < 700} {
   error "only $writer_registers window writer registers found"
 }
 puts [format "Window writer: %d registers west of x = %.1f um" $writer_registers $writer_right]
