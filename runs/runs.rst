@@ -153,3 +153,12 @@ without taps.
      - 
      - 
      - 
+   * - top_closure, first pass
+     - kabru_me
+     - global route
+     - -302
+     - -60,231
+     - 2,363 endpoints
+     - 0
+     - not run
+     - 

@@ -128,3 +128,38 @@ latency (C4) brought the registers together but made the enables later still,
 so C3's tree was kept for the first pass. The spread is the top's main
 timing problem. It needs enables that arrive early at the gates, or gates
 placed next to their registers with a tree built from the gates down.
+
+First pass
+----------
+
+The first pass takes run H's placement (the RTL before the settings copy)
+with tree C3 through global and detailed routing, with setup repaired after
+the tree only and hold left open, since hold repair ran out of buffers
+(RSZ-0060 after 10,684 buffers on 3,186 endpoints).
+
+Global routing with the tree's double-spacing rule left overflow at the
+rotator column and then relaxed the rule one clock net per ten rounds, which
+would have taken hours. With the rule taken off every clock net, overflow
+was 126 after five rounds, and 11 with M2, M4 and M6 at a 15% adjustment,
+where the flow's next incremental route stopped on it (GRT-0116). Thirty
+rounds reached no overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ns)
+     - hold endpoints missing
+     - overflow
+   * - clock tree, after setup repair
+     - -275
+     - -50.0
+     - not repaired
+     - 
+   * - global route
+     - -302
+     - -60.2
+     - 2,363
+     - 0
+

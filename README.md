@@ -35,8 +35,9 @@ measured so far and the run that made it.
 | tile power at TT, workload bracket | reported | 10.22 mW | tile sign-off run |
 | SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top not measured | checks/design_figures.tcl |
 | top own cells | about 20,000 | 29,091 after synthesis (29,119 cells less 8 tiles and 20 SRAMs) | top synthesis of commit "Writer conditions from east registers" |
-| top setup at SS | 0 ps or better | -275 ps after the tree, setup repair only | runs/top_closure.rst, run C3 |
-| top hold at FF | 0 ps or better | -306 ps after the tree, not repaired | same run |
+| top setup at SS | 0 ps or better | -302 ps, TNS -60.2 ns at global route, setup repair after the tree only (flow timing) | runs/top_closure.rst, first pass |
+| top hold | 0 ps or better | 2,363 endpoints miss at global route, hold not repaired | same run |
+| top global-route overflow | 0 | 0 (M2, M4, M6 at 15% adjustment, no clock double spacing) | same run |
 | top crossings and structure | listed and clean | pass on the placed top | `--only structure,crossings` on 3_place.odb |
 | top IR drop, DRC, LVS | 2%, clean, clean | not run | |
 | rotator worst setup slack and longest net | reported | not measured (needs the routed top) | |
