@@ -92,6 +92,27 @@ against the rotator's hold margin, so that the 1,600 rotator and reference
 inputs of the tiles meet hold without a buffer each. The SRAMs' clock pins
 get their own branch against their 50 ps hold time.
 
+The tree builder is given the registers and clock gates alone. The tiles' and
+SRAMs' clock pins are taken off the clock net before it runs and joined to
+the register tree afterwards, each at the tree buffer nearest to it whose
+arrival meets its target. A tile's target is the mean arrival at the top's
+ungated registers less the mean of the earliest and latest register arrival
+that its slow view states (about 212 ps), so that its registers see the edge
+with the top's. An SRAM's target is 50 ps ahead of that mean, which covers
+its 55 ps input hold with few buffers and lets its read data leave sooner.
+
+The builder still puts the clock gates on a macro tree of their own and
+delays them to the registers' arrival, so the registers behind a gate come
+the gate's branch latency later than the free ones, up to 300 ps in the
+first pass. We expect to fix this by building the gated branches from the
+gates down, with the gates placed next to their registers and their enables
+registered close to them.
+
+The window writer's registers, the write data register aside, are held in a
+region west of the first bank column during global placement only. The
+legaliser keeps every other cell out of a region, and the window port's
+buffers must sit there too, so the region is removed before legalisation.
+
 Power
 -----
 
