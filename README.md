@@ -12,12 +12,16 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS (commit "Tile signs off",
-runs/excerpts/tile_signoff.txt). The top level is being taken through its
-first pass. After placement it misses setup by about 200 ps in the window
-writer, and its clock tree leaves the registers behind clock gates up to
-300 ps after the others, so hold is not repaired in this pass
-(runs/top_closure.rst). The table gives each target with the best figure
-measured so far and the run that made it.
+runs/excerpts/tile_signoff.txt). The top level is in its first pass: it
+is routed globally, with no overflow, and its detailed routing had not
+finished when these figures were taken. The pass was built from the RTL of
+commit "Writer conditions from east registers" and the flow of commit "Top
+global route without clock double spacing". It misses setup by 302 ps at
+global route, and its clock tree leaves the registers behind clock gates up
+to 300 ps after the others, so hold is not repaired in this pass. The latest
+RTL (commit "Writer keeps a copy of the bracket's settings") places at
+-185 ps in a separate build (runs/top_closure.rst). The table gives each
+target with the best figure measured so far and the run that made it.
 
 | target | specification | measured | source |
 |---|---|---|---|
