@@ -125,7 +125,10 @@ register clock pins of ``clk`` spread from 500 to 838 ps, with the gated
 branches 150 to 300 ps after the free ones, and the read-register gates'
 enables missed by up to 708 ps. Moving each gate up the tree by its branch's
 latency (C4) brought the registers together but made the enables later still,
-so C3's tree was kept for the first pass. The spread is the top's main
+so C3's tree was kept for the first pass. On run I's placement the builder's
+``-no_insertion_delay`` widened the spread of the register clock pins to
+107 to 1,017 ps, against 183 to 879 ps without it (both domains), and was not
+taken. The spread is the top's main
 timing problem. It needs enables that arrive early at the gates, or gates
 placed next to their registers with a tree built from the gates down.
 
