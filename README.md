@@ -45,7 +45,7 @@ target with the best figure measured so far and the run that made it.
 | top crossings and structure | listed and clean | pass on the placed top | `--only structure,crossings` on 3_place.odb |
 | top IR drop, DRC, LVS | 2%, clean, clean | not run | |
 | rotator worst setup slack and longest net | reported | not measured (needs the routed top) | |
-| scan flush | every chain shifts | tile 4 chains, placed top 37 chains | checks/scan_flush.py |
+| scan flush | every chain shifts | tile 4 chains; top 37 chains of 177 to 1,014 flops after the tree and global route | checks/scan_flush.py on the first pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
