@@ -21,6 +21,11 @@ SRAM_LIBS = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(ram).lib)
 export ADDITIONAL_LEFS = $(foreach ram,$(SRAMS),$(PLATFORM_DIR)/lef/$(ram).lef) $(TILE_VIEWS)/kabru_tile.lef
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/kabru_tile_slow.lib
 
+# The tile's layout goes into the GDS. The kit's SRAMs have no layout, so
+# their cells stay empty.
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/kabru_tile/results/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # SYNTHESIS
 # The tile is a Liberty cell here, so its RTL stays out.
 export VERILOG_FILES = $(RTL)/kabru_pkg.sv \

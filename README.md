@@ -10,11 +10,13 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 ![routed search tile](runs/tile_final.png)
 
+The top level after its first routing pass is in runs/top_final.png.
+
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS (commit "Tile signs off",
-runs/excerpts/tile_signoff.txt). The top level is in its first pass: it
-is routed globally, with no overflow, and its detailed routing had not
-finished when these figures were taken. The pass was built from the RTL of
+runs/excerpts/tile_signoff.txt). The top level has had its first pass
+to GDS: routed with 10 detailed-routing violations left, setup and hold
+open, and not yet run through sign-off. The pass was built from the RTL of
 commit "Writer conditions from east registers" and the flow of commit "Top
 global route without clock double spacing". It misses setup by 302 ps at
 global route, and its clock tree leaves the registers behind clock gates up
@@ -37,10 +39,11 @@ target with the best figure measured so far and the run that made it.
 | tile IR drop | 1% | pass | tile sign-off run |
 | tile DRC, LVS, routing, antennas | clean | pass | tile sign-off run |
 | tile power at TT, workload bracket | reported | 10.22 mW | tile sign-off run |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top not measured | checks/design_figures.tcl |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 1.90% (711 of 37,325) | checks/design_figures.tcl |
 | top own cells | about 20,000 | 29,091 after synthesis (29,119 cells less 8 tiles and 20 SRAMs) | top synthesis of commit "Writer conditions from east registers" |
-| top setup at SS | 0 ps or better | -302 ps, TNS -60.2 ns at global route, setup repair after the tree only (flow timing) | runs/top_closure.rst, first pass |
-| top hold | 0 ps or better | 2,363 endpoints miss at global route, hold not repaired | same run |
+| top setup at SS | 0 ps or better | -214.8 ps, TNS -40.1 ns routed (flow timing, 6_finish report), setup repair after the tree only | runs/top_closure.rst, first pass |
+| top hold | 0 ps or better | 2,496 endpoints miss routed, hold not repaired | same run |
+| top clock insertion (clk, SS) | balanced | 440 to 814 ps | checks/design_figures.tcl on the first pass |
 | top global-route overflow | 0 | 0 (M2, M4, M6 at 15% adjustment, no clock double spacing) | same run |
 | top crossings and structure | listed and clean | pass on the placed top | `--only structure,crossings` on 3_place.odb |
 | top IR drop, DRC, LVS | 2%, clean, clean | not run | |
