@@ -162,3 +162,13 @@ without taps.
      - 0
      - not run
      - 
+   * - top_closure, first pass
+     - kabru_me
+     - detailed route and GDS
+     - -214.8
+     - -40,097
+     - 2,496 endpoints
+     - 0
+     - 10 (router)
+     - 
+

@@ -165,4 +165,14 @@ rounds reached no overflow.
      - -60.2
      - 2,363
      - 0
+   * - routed (6_finish report)
+     - -214.8
+     - -40.1
+     - 2,496
+     - 
+
+Detailed routing took 74 minutes on eight threads and stopped after 64
+iterations with 10 violations (22,077 after the first). The GDS merges the
+tile's layout, and the kit's SRAMs, which have no layout, stay empty cells.
+No sign-off check has run on the routed top yet.
 
