@@ -16,7 +16,7 @@ The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS (commit "Tile signs off",
 runs/excerpts/tile_signoff.txt). The top level has had its first pass
 to GDS: routed with 10 detailed-routing violations left, setup and hold
-open, and not yet run through sign-off. The pass was built from the RTL of
+open, and through part of sign-off (runs/excerpts/top_first_pass.txt). The pass was built from the RTL of
 commit "Writer conditions from east registers" and the flow of commit "Top
 global route without clock double spacing". It misses setup by 302 ps at
 global route, and its clock tree leaves the registers behind clock gates up
@@ -45,7 +45,7 @@ target with the best figure measured so far and the run that made it.
 | top hold | 0 ps or better | 2,496 endpoints miss routed, hold not repaired | same run |
 | top clock insertion (clk, SS) | balanced | 440 to 814 ps | checks/design_figures.tcl on the first pass |
 | top global-route overflow | 0 | 0 (M2, M4, M6 at 15% adjustment, no clock double spacing) | same run |
-| top crossings and structure | listed and clean | pass on the placed top | `--only structure,crossings` on 3_place.odb |
+| top size, structure, crossings, placement, macros, grid, antennas, constraints | sign-off checks | pass on the first-pass routed top | runs/excerpts/top_first_pass.txt |
 | top IR drop, DRC, LVS | 2%, clean, clean | not run | |
 | rotator worst setup slack and longest net | reported | not measured (needs the routed top) | |
 | scan flush | every chain shifts | tile 4 chains; top 37 chains of 177 to 1,014 flops after the tree and global route | checks/scan_flush.py on the first pass |
