@@ -4,6 +4,7 @@
     "rtl/kabru_pkg.sv",
     "rtl/kabru_bank_ram.sv",
     "rtl/kabru_clock_gate.sv",
+    "rtl/kabru_copy_buffer.sv",
     "rtl/kabru_field_ram.sv",
     "rtl/kabru_inflight_queue.sv",
     "rtl/kabru_me.sv",

@@ -286,7 +286,7 @@ module kabru_me
   logic [BANKS*6-1:0]   bank_read_address;
   logic [7:0]           reference_read_address;
   logic                 cut_valid;
-  logic [3:0]           cut_source;
+  logic [1:0]           cut_select;
   logic [3:0]           cut_row;
   logic [27:0]          result_tag;
   logic                 result_error;
@@ -306,7 +306,7 @@ module kabru_me
     .bank_address      (bank_read_address),
     .reference_address (reference_read_address),
     .cut_valid         (cut_valid),
-    .cut_source        (cut_source),
+    .cut_select        (cut_select),
     .cut_row           (cut_row),
     .result_tag        (result_tag),
     .result_error      (result_error)
@@ -364,7 +364,7 @@ module kabru_me
     .rst_n              (logic_rst_n),
     .scan_en            (scan_en),
     .cut_valid          (cut_valid),
-    .cut_source         (cut_source),
+    .cut_select         (cut_select),
     .bank_data          (bank_data),
     .reference_data     (reference_data),
     .read_register      (read_register),

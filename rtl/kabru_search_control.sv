@@ -24,7 +24,7 @@ module kabru_search_control
 
   // READ PATH AND ROTATOR
   output logic                 cut_valid,
-  output logic [3:0]           cut_source,     // one-hot {set 1 k 1, set 1 k 0, set 0 k 1, set 0 k 0}
+  output logic [1:0]           cut_select,     // {set, k} of the next cut, a cycle ahead of cut_valid
   output logic [3:0]           cut_row,
 
   // REDUCTION
@@ -178,11 +178,14 @@ module kabru_search_control
     end
   end
 
+  // The read path decodes its own copies of the set and segment select, one
+  // for each bank, from these two registers.
+  assign cut_select = {read_stage_set, read_segment};
+
   always_ff @(posedge clk) begin
     read_stage_set <= search_set;
     read_segment   <= count[4];
     read_row       <= count[3:0];
-    cut_source     <= 4'd1 << {read_stage_set, read_segment};
     cut_row        <= read_row;
   end
 

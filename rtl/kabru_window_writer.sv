@@ -99,6 +99,25 @@ module kabru_window_writer
     end
   end
 
+  // REFERENCE ROWS
+  // Whether the next beat is a reference row is kept in a register of its own,
+  // formed like the beat count, since the input register's selects fanned out
+  // from the far beat counter at placement.
+  logic reference_beat;         // beat < REFERENCE_ROWS
+  logic reference_plain;        // the same after an accepted beat without win_tlast
+  logic next_reference;
+
+  assign reference_plain = last_beat || (reference_beat && beat != 6'(REFERENCE_ROWS - 1));
+  assign next_reference = capture ? (win_tlast || reference_plain) : reference_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reference_beat <= 1'b1;
+    end else begin
+      reference_beat <= next_reference;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat       <= 6'd0;
@@ -278,12 +297,12 @@ module kabru_window_writer
   end
 
   always_ff @(posedge input_clk) begin
-    beat_reference <= beat < 6'(REFERENCE_ROWS);
-    beat_row       <= beat < 6'(REFERENCE_ROWS) ? beat[4:0] : 5'(beat - 6'(REFERENCE_ROWS));
+    beat_reference <= reference_beat;
+    beat_row       <= reference_beat ? beat[4:0] : 5'(beat - 6'(REFERENCE_ROWS));
     beat_set       <= current_set;
     beat_slot      <= current_slot;
-    beat_white     <= beat < 6'(REFERENCE_ROWS) ? copy_reference_white : copy_bracket_white;
-    beat_shift     <= beat < 6'(REFERENCE_ROWS) ? copy_reference_shift : copy_bracket_shift;
+    beat_white     <= reference_beat ? copy_reference_white : copy_bracket_white;
+    beat_shift     <= reference_beat ? copy_reference_shift : copy_bracket_shift;
     for (int lane = 0; lane < WINDOW; lane++) begin
       beat_samples[12*lane +: 12] <= win_tdata[16*lane +: 12];
     end

@@ -73,19 +73,20 @@ export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # CLOCK TREE
-# The tree is built for the registers and clock gates. The tiles and SRAMs
-# join it afterwards, each where the arrival suits it.
+# The tree builder places the tiles, the SRAMs and the clock gates on its macro
+# tree and balances it against the register tree. The constraints are read
+# again after the tree, so that port budgets follow it, and setup and hold are
+# repaired. (Earlier passes took the macros off the tree and hung them after
+# it; their gate-enable misses came from the scan bypass of the reset, which
+# the flow now times at the shift period, and the stock tree spread the
+# register clocks least: see the closure record in runs/.)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
 
 # GLOBAL ROUTE
-# The repair after global route is left out with the hold repair after the
-# tree, for the same reason.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
-# The first pass routes with the overflow at the rotator column that global
-# routing leaves, for detailed routing to resolve or report.
+# Thirty rounds cleared the overflow of the first pass; -allow_congestion lets
+# the stage finish and report any that is left rather than stop.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose

@@ -71,17 +71,27 @@ port_budget $ring_edge 4000 {ring_in_valid ring_in_write ring_in_addr[*] ring_in
   {ring_in_ready ring_out_valid ring_out_write ring_out_addr[*] ring_out_data[*]}
 
 # SCAN
-# Chains 0 to 35 shift on clk and chain 36 on ring_clk. In func mode the
-# delays only keep the ports constrained.
+# Chains 0 to 35 shift on clk and chain 36 on ring_clk. Shift gives each port
+# 40% of the shift period outside. In func mode the scan ports carry nothing
+# and the specification sets them no budget, so the delays outside are zero
+# and only keep the ports constrained: a tile's chain ends run from its pins to
+# the die edge, which a 40% budget at 1 GHz would not leave room for.
+if {$shift} {
+  set scan_budget_clk [expr {0.4 * $period}]
+  set scan_budget_ring [expr {0.4 * $ring_period}]
+} else {
+  set scan_budget_clk 0
+  set scan_budget_ring 0
+}
 set clk_scan_in {}
 set clk_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
   lappend clk_scan_in "scan_in\[$chain\]"
   lappend clk_scan_out "scan_out\[$chain\]"
 }
-port_budget $clk_edge [expr {0.4 * $period}] $clk_scan_in $clk_scan_out
-port_budget $ring_edge [expr {0.4 * $ring_period}] {scan_in[36]} {scan_out[36]}
-port_budget $clk_edge [expr {0.4 * $period}] {scan_en scan_mode} {}
+port_budget $clk_edge $scan_budget_clk $clk_scan_in $clk_scan_out
+port_budget $ring_edge $scan_budget_ring {scan_in[36]} {scan_out[36]}
+port_budget $clk_edge $scan_budget_clk {scan_en scan_mode} {}
 
 # Sign-off holds scan_en and scan_mode constant and times the scan ports at the
 # shift period. The flow runs at the functional period with both free, so the
@@ -99,6 +109,19 @@ set_input_delay {*}$clk_edge 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $period
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The flow leaves scan_mode free, so the synchronisers' scan bypass carries
+# rst_n and ring_rst_n into every reset of their domains. That path is used in
+# scan mode only, where sign-off times it at the shift period, and the flow
+# gives it the same bound. The wires into the first synchroniser stages keep
+# one clk period, as sign-off's func mode times them.
+if {![info exists ::env(SIGNOFF_SCAN)]} {
+  set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 10000
+  set first_stages [get_cells -quiet {u_clk_reset.stage\[1\]* u_ring_reset.stage\[1\]*}]
+  if {[llength $first_stages] == 2} {
+    set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $first_stages $period
+  }
+}
 
 # CLOCK CROSSINGS
 # clk and ring_clk are asynchronous. Every crossing between them is a two-flop
