@@ -176,3 +176,108 @@ iterations with 10 violations (22,077 after the first). The GDS merges the
 tile's layout, and the kit's SRAMs, which have no layout, stay empty cells.
 No sign-off check has run on the routed top yet.
 
+
+Second pass
+===========
+
+The reset's scan bypass
+-----------------------
+
+The gate-enable misses of runs C1 to C4 were not the tree's. Each top
+synchroniser gives ``scan_mode ? rst_n : stage[3]`` as its domain's logic
+reset, and the flow leaves ``scan_mode`` free. The path from the ``rst_n``
+port through that multiplexer into every synchronous reset, every clock
+gate's enable (which holds the gate open in reset) and every tile's reset pin
+was therefore held to one clk period, counted from the mean clock arrival of
+the port budget (about 650 ps) and not from zero. The ``path delay`` group of
+run C3 (-708 ps at the read-register gates) and the first pass's -214.8 ps
+(``rst_n`` to ``u_tile_3/rst_n``) were that path. Sign-off times it in shift
+mode only, at 10 ns, and the flow's constraints now give it the same bound,
+keeping one clk period into the synchronisers' first stages.
+
+Clock tree runs on run H's placement
+------------------------------------
+
+Each run builds the tree with the flow's CTS step on a copy of run H's placed
+database, reads the constraints again with propagated clocks and reports the
+clock arrival at the top's own register clock pins and the slack before any
+repair. Runs C7 and earlier used the constraints before the bypass fix; the
+others use the fixed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - clk register pins (ps)
+     - tile clock pins (ps)
+     - setup WNS / TNS before repair
+     - hold WNS before repair
+   * - C5
+     - C3's tree (tiles and SRAMs off the tree, hung after it)
+     - 525 to 851
+     - 404 to 607
+     - -499 ps / -21.9 ns
+     - -300 ps
+   * - C6
+     - C5 with ``-delay_buffer_derate 0``
+     - as C5
+     - as C5
+     - as C5
+     - as C5
+   * - C7
+     - clock gates off the tree, each gated net built as a tree of its own,
+       the gates hung after it where their branch's latency suits
+     - 350 to 872
+     - 298 to 716
+     - not comparable (old constraints)
+     - -385 ps
+   * - C8
+     - stock: tiles, SRAMs and gates on the tree
+     - 605 to 780
+     - 349 to 415
+     - -401 ps / -12.8 ns
+     - -141 ps
+   * - C9
+     - C8 with ``-no_insertion_delay``
+     - 331 to 719
+     - 324 to 500
+     - -296 ps / -127.8 ns
+     - -229 ps
+   * - C10
+     - C8, then setup and hold repair as in the flow
+     - 605 to 780
+     - 349 to 415
+     - -125 ps / -0.9 ns after repair
+     - +9.2 ps after repair
+
+The stock tree spread the register clocks least and left the least hold to
+repair, and the repair after it met hold on every endpoint in six minutes,
+where C3's tree had run out of buffers. Its tiles sit 40 to 107 ps ahead of
+the mean arrival less the tile's insertion (456 ps), which costs setup on
+the top-to-tile paths and hold on the tile-to-top paths that the repair
+fixes. The flow now takes the stock tree and repairs setup and hold after it
+and after global route. The miss left in C10 is the window writer's
+input-register selects, fanned out from the beat counter (-125 ps at
+``beat_shift``), which the RTL now takes from a register of its own.
+
+RTL for the second pass
+-----------------------
+
+- The read path decodes a one-hot set and segment select beside each of the
+  eight bank read registers and the reference register, from two registers
+  of the search control, through one buffer per copy so that synthesis keeps
+  the nine copies apart (36 registers in the synthesised netlist where there
+  were four).
+- The window writer keeps ``reference_beat`` (the next beat is a reference
+  row) in a register of its own, formed like the beat count with
+  ``win_tvalid`` and ``win_tlast`` as late selects.
+
+Supply grid
+-----------
+
+Sign-off's static drop on the first pass was 2.37% on VDD (16.6 mV, limit
+2%), at a wire buffer and a read-register clock buffer at the east end of a
+row in the 12 um gap between two bank macros, 2.6 um of M1 and M2 rail from
+the nearest VDD strap on M5. The M5 straps are now 2.7 um apart instead of
+5.4 um.

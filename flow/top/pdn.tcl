@@ -10,10 +10,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # whole die. Between M8 and the rails only M5 carries supply, which keeps M6
 # free for the west-east buses over the banks. Vias at M6 and above take a
 # wider cut pitch than pdngen's default, which breaks the deck's spacing.
+# The first pass's static drop was worst, 2.37%, at the ends of rows in the
+# gaps between bank macros, where large clock and wire buffers sat up to
+# 2.7 um of rail from the nearest M5 strap of their net. The M5 straps are
+# therefore 2.7 um apart, which halves that rail; M5 runs north-south, across
+# the congested west-east cut, and the spine's north-south signals are few.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 5.9 -pitch 15.0 -offset 3.0
 
