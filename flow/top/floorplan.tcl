@@ -65,13 +65,17 @@ foreach tile [macros_of kabru_tile 8] {
 }
 
 # SPINE
-# The two bank rows abut in the middle of the spine, and what is left above
-# and below them is the macro-free channel for the tile buses.
+# The two bank rows meet in the middle of the spine, and what is left above
+# and below them is the macro-free channel for the tile buses. A bank's
+# lowest pin lies 0.048 um above its edge, and with the rows abutting the
+# first pass's router left nine M4 spacing markers between such a pin's wire
+# and the bank below, so the rows stand 1.08 um apart.
 lassign [size_of fakeram7_64x256] bank_width bank_height
+set bank_row_gap 1.08
 set spine_bottom [expr {$core_bottom + $tile_height}]
 set spine_top [expr {$core_top - $tile_height}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
-set channel [expr {($spine_top - $spine_bottom) / 2 - $bank_height}]
+set channel [expr {($spine_top - $spine_bottom - $bank_row_gap) / 2 - $bank_height}]
 if {$channel < 20.0} {
   error "tile-bus channels of [format %.2f $channel] um are below 20 um"
 }
@@ -109,12 +113,12 @@ set column_left [list \
   $inner_west \
   $inner_east \
   [expr {$inner_east + $pair_width + $column_gap}]]
-set bank_bottom [expr {$spine_middle - $bank_height}]
+set bank_bottom [expr {$spine_middle - $bank_row_gap / 2 - $bank_height}]
 
 foreach bank [macros_of fakeram7_64x256 16] {
   set b [index_in $bank bank]
   set left [lindex $column_left [expr {$b / 2}]]
-  set y [expr {$bank_bottom + ($b % 2) * $bank_height}]
+  set y [expr {$bank_bottom + ($b % 2) * ($bank_height + $bank_row_gap)}]
   if {[index_in $bank set] == 0} {
     place $bank $left $y MY
   } else {

@@ -24,7 +24,13 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 5.9 -pitch 15.0 -offset 3
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# An M5 strap meets an M8 strap in a single column of cuts. With all the
+# rows that the crossing holds, the M6 pads of the stack stood 1.5 um tall,
+# above the deck's 0.64 um for M6, and the top V7 cut lost its enclosure by
+# M7; the first pass's GDS had 558 and 174 such markers in the windows the
+# deck sampled. Six rows keep the pads 0.44 um tall and the M7 pad 11 nm
+# beyond the last cut.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
