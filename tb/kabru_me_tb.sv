@@ -1133,7 +1133,7 @@ module kabru_me_tb;
     realtime end_ns;
     longint start_cycle;
     int block_cycles;
-    string penalty_cases [2] = '{"exclusions", "penalty0"};
+    string extra_cases [3] = '{"exclusions", "penalty0", "shifts"};
     load_case(case_name == "" ? "workload" : case_name);
     write_settings(case_settings);
     full_rate();
@@ -1155,9 +1155,9 @@ module kabru_me_tb;
     if (block_cycles > BLOCK_PERIOD)
       fail($sformatf("%0d cycles per block, the specification gives %0d", block_cycles, BLOCK_PERIOD));
 
-    // excluded pairs in every lane, penalties of all ones and all zeros
-    foreach (penalty_cases[i]) begin
-      load_case(penalty_cases[i]);
+    // excluded pairs in every lane, penalties of all ones and all zeros, shifts of 4 and 6
+    foreach (extra_cases[i]) begin
+      load_case(extra_cases[i]);
       write_settings(case_settings);
       start_bracket();
       finish_bracket(1000);

@@ -2,6 +2,7 @@
 """Generate the testbench cases of Kabru-ME from the reference model."""
 
 import argparse
+import dataclasses
 import pathlib
 import random
 import sys
@@ -227,6 +228,25 @@ def extremes():
     return settings, reference_levels, bracket_levels
 
 
+def shifts():
+    rng = random.Random(8803)
+    settings = model.make_settings(4, 3, 250, 4, 60, 6, 96)
+    sizes = model.level_sizes(settings.width, settings.height)
+    width = model.BLOCK * settings.width
+    height = model.BLOCK * settings.height
+
+    canvas = scene(rng, width + 2 * MARGIN, height + 2 * MARGIN, 1900, 5)
+    motion = motion_field((-5, 7), [(16, 16, 48, 32, 3, -2)])
+
+    # reference four stops darker and bracket six, so that each shift restores the scale
+    reference = [[sample >> 4 for sample in row] for row in move(canvas, width, height, STILL)]
+    bracket = [
+        [clip(sample + rng.randint(-40, 40)) >> 6 for sample in row]
+        for row in move(canvas, width, height, motion)
+    ]
+    return settings, pyramid(reference, sizes), pyramid(bracket, sizes)
+
+
 def flat():
     settings = model.make_settings(3, 2, SAMPLE_LIMIT, 0, SAMPLE_LIMIT, 1, 255)
     sizes = model.level_sizes(settings.width, settings.height)
@@ -435,6 +455,7 @@ CASES = {
     "white0": white0,
     "extremes": extremes,
     "flat": flat,
+    "shifts": shifts,
     "ties": ties,
     "lanes": lanes,
     "exclusions": exclusions,
@@ -467,6 +488,20 @@ def tie_kinds(costs):
     }
 
 
+def shift_bits_matter(settings, reference_levels, bracket_levels, results):
+    """Return whether clearing any set bit of either shift changes the vector words."""
+    words = [result.word for result in results]
+    for field in ("ref_conv", "bracket_conv"):
+        register = getattr(settings, field)
+        for bit in range(16, 20):
+            if not register >> bit & 1:
+                continue
+            cleared = dataclasses.replace(settings, **{field: register & ~(1 << bit)})
+            if [result.word for result in model.run_bracket(cleared, reference_levels, bracket_levels)] == words:
+                return False
+    return True
+
+
 def summarize(name, settings, reference_levels, bracket_levels, results):
     sizes = model.level_sizes(settings.width, settings.height)
     counts = {level: sum(1 for result in results if result.level == level) for level in model.LEVELS}
@@ -496,6 +531,9 @@ def summarize(name, settings, reference_levels, bracket_levels, results):
         and any(result.offset != (0, 0) for result in results if result.level < 2),
         "white0": all(result.costs == [model.COST_LIMIT] * model.CANDIDATES for result in results),
         "flat": all(result.costs == [0] * model.CANDIDATES for result in results),
+        "shifts": settings.reference_shift & 4 and settings.bracket_shift & 4
+        and excluded_bracket > 0 and moved[1] and moved[0]
+        and shift_bits_matter(settings, reference_levels, bracket_levels, results),
         "extremes": saturated > 0 and excluded_reference > 0 and excluded_bracket > 0,
         "ties": len(kinds) >= 4 and any(kind["pass order"] for kind in kinds),
         "lanes": all(result.offset == lane_target(result.bx, result.by) and result.cost < model.COST_LIMIT

@@ -22,9 +22,10 @@ A level image is 16 W by 16 H pixels for a level of W by H blocks. The reference
 | `white0` | 4 x 6 | bracket white level 0, every cost saturated at 65535 and every candidate tied |
 | `extremes` | 6 x 5 | both shifts 15, both white levels 4095, penalty 4095 |
 | `flat` | 3 x 2 | constant images, every cost 0 |
+| `shifts` | 4 x 3 | reference shift 4 and bracket shift 6 on a scene four and six stops darker, so that each set shift bit changes the vector words |
 | `ties` | 8 x 8 | equal lowest costs across passes, tiles and lanes, to check the raster tie rule |
 | `lanes` | 8 x 8 | a level-0 winner in every lane of every tile, with costs lifted by excluded reference pixels to near 60000 |
 | `exclusions` | 8 x 8 | the winners of `lanes`, each with runs of 2 to 6 excluded reference pixels in three rows and up to three window pixels excluded in the bracket alone, penalty 4095, winning costs up to 61613 |
 | `penalty0` | 8 x 8 | the same layout with penalty 0, and about a third of the level-0 reference pixels moved 32 to 125 codes from their match, for large differences in the winning candidates |
 
-The pyramids of `workload`, `small` and `white0` are built from level 0, each coarser level being the rounded 4 x 4 box average of the finer one, padded by edge replication to its block grid. The other cases draw every level separately. In `exclusions` and `penalty0` a bracket pixel is excluded only off the image edge and where no other block's winning candidate reads it, so that every winning cost holds at most 15 penalties.
+The pyramids of `workload`, `small`, `white0` and `shifts` are built from level 0, each coarser level being the rounded 4 x 4 box average of the finer one, padded by edge replication to its block grid. The other cases draw every level separately. In `exclusions` and `penalty0` a bracket pixel is excluded only off the image edge and where no other block's winning candidate reads it, so that every winning cost holds at most 15 penalties.
