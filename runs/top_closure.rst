@@ -281,3 +281,50 @@ Sign-off's static drop on the first pass was 2.37% on VDD (16.6 mV, limit
 row in the 12 um gap between two bank macros, 2.6 um of M1 and M2 rail from
 the nearest VDD strap on M5. The M5 straps are now 2.7 um apart instead of
 5.4 um.
+
+Tiles and port registers after the tree
+---------------------------------------
+
+Sign-off's clock check holds the registers on port paths to 5% of the period
+(50 ps) around the mean clock arrival, the mean that the port budgets count
+from. On the first pass 175 of 516 missed, up to 194 ps. The mean counts the
+tiles' registers through their views, so the tiles' place on the tree moves
+it. The tree builder's tiles sat 40 to 107 ps early (run C8).
+
+``flow/top/post_cts.tcl`` now runs between the tree and the repair. Each
+tile joins the free tree where its registers meet the top registers' mean
+(two rounds, since a tile's clock pin loads its buffer). Then the port
+registers are brought to the mean: a gated branch whose port registers are
+off together moves its clock gate, a leaf buffer whose port registers are off
+together moves within its branch, and a register still off by more than
+20 ps joins a buffer of its own branch, at most three to a buffer. On run H's
+placement (runs C11 and C12, the second without the buffer limit and leaf
+moves):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - port registers off by more than 50 ps
+     - worst (ps)
+     - setup WNS / TNS before repair
+     - hold WNS before repair
+   * - C8, stock tree
+     - 35 of 510
+     - 65
+     - -401 ps / -12.8 ns
+     - -141 ps
+   * - C12, registers moved one by one
+     - 10 of 510
+     - 109
+     - 
+     - 
+   * - C11, gates, leaves, then registers (three rounds)
+     - 0 of 510
+     - 38
+     - -281 ps / -10.0 ns
+     - -142 ps
+
+In C12 the window writer's state registers, all on one leaf at the west
+edge and 63 ps late, moved together to one earlier buffer and loaded it
+until they were 108 ps late. Moving the leaf buffer itself fixed them.

@@ -74,16 +74,17 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # CLOCK TREE
 # The tree builder places the tiles, the SRAMs and the clock gates on its macro
-# tree and balances it against the register tree. The constraints are read
-# again after the tree, so that port budgets follow it, and setup and hold are
-# repaired. (Earlier passes took the macros off the tree and hung them after
-# it; their gate-enable misses came from the scan bypass of the reset, which
-# the flow now times at the shift period, and the stock tree spread the
-# register clocks least: see the closure record in runs/.)
+# tree and balances it against the register tree. After it, post_cts.tcl
+# moves the tiles to the top's mean arrival less their insertion and brings
+# the port registers to the mean, then reads the constraints again, so that
+# port budgets follow the tree, and repairs setup and hold. Earlier passes
+# took the macros off the tree and hung them after it; their gate-enable
+# misses came from the scan bypass of the reset, which the flow now times at
+# the shift period (runs/top_closure.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_SDC_FILE = $(SDC_FILE)
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl

@@ -1,0 +1,365 @@
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC_FILE)
+estimate_parasitics -placement
+set block [ord::get_db_block]
+
+# CLOCK TREE HELPERS
+proc arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "no single pin $name"
+  }
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at $name"
+  }
+  return $value
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# The buffer or clock gate that drives a clock net, or the port's net itself.
+proc branch_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Every buffer below a net, through buffers only.
+proc buffers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend found $inst
+          lappend nets $output
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The registers on port paths, found through the combinational cells between
+# them and the ports. Macros and clock gates end a path without counting.
+proc is_register {master} {
+  return [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+}
+
+proc port_registers {patterns} {
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } else {
+      lappend backward [$bterm getNet]
+    }
+  }
+  while {[llength $forward]} {
+    set net [lindex $forward 0]
+    set forward [lrange $forward 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock] || [string match ICG* $master]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[is_register $master]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  set seen {}
+  while {[llength $backward]} {
+    set net [lindex $backward 0]
+    set backward [lrange $backward 1 end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock] || [string match ICG* $master]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    if {[is_register $master]} {
+      dict set found [$inst getName] $inst
+      continue
+    }
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend backward [$input getNet]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The clock pins of those registers that one clock reaches.
+proc port_register_clocks {clock patterns} {
+  set found {}
+  foreach inst [port_registers $patterns] {
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set clocks [get_property [get_pins -quiet [$inst getName]/CLK] clocks]
+    if {[llength $clocks] && [get_full_name [lindex $clocks 0]] eq $clock} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The buffer whose output, with an estimate of the wire to the pin, arrives
+# nearest the target, among those within 80 um.
+proc nearest {iterm candidates target} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_score 1e9
+  foreach buffer $candidates {
+    lassign [$buffer getLocation] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    if {$distance > 80.0} {
+      continue
+    }
+    set output [arrival [$buffer getName]/Y]
+    set score [expr {abs($output + 0.2 * $distance - $target) + 0.05 * $distance}]
+    if {$score < $best_score} {
+      set best $buffer
+      set best_score $score
+    }
+  }
+  return $best
+}
+
+# TILES
+# The tree builder clocks the tiles with the gates and SRAMs on its macro
+# tree, 40 to 100 ps before the top's registers less the tile's insertion.
+# Each tile joins the free tree where its registers meet the top's mean.
+set tile_view [lsearch -inline $::env(ADDITIONAL_LIBS) *kabru_tile_slow.lib]
+if {$tile_view eq ""} {
+  error "no slow tile view in ADDITIONAL_LIBS"
+}
+set channel [open $tile_view]
+set view [read $channel]
+close $channel
+if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> earliest]
+    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> latest]} {
+  error "no clock-tree path in $tile_view"
+}
+set tile_insertion [expr {($earliest + $latest) / 2.0}]
+
+set top_arrivals {}
+foreach inst [$block getInsts] {
+  if {[is_register [[$inst getMaster] getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set clocks [get_property [get_pins -quiet [$inst getName]/CLK] clocks]
+    if {[llength $clocks] && [get_full_name [lindex $clocks 0]] eq "clk"} {
+      lappend top_arrivals [arrival [$inst getName]/CLK]
+    }
+  }
+}
+set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
+set goal [expr {$top_mean - $tile_insertion}]
+set free [buffers_below [[$block findBTerm clk] getNet]]
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kabru_tile"} {
+    lappend tiles $inst
+    set tile_target([$inst getName]) $goal
+  }
+}
+if {[llength $tiles] != 8} {
+  error "expected 8 tiles, found [llength $tiles]"
+}
+
+# A tile's clock pin loads its buffer, so a second round aims each tile that
+# is still off by more than 15 ps as far the other way.
+foreach round {1 2} {
+  foreach inst $tiles {
+    set name [$inst getName]
+    set iterm [$inst findITerm clk]
+    if {$round == 2} {
+      set off [expr {[arrival $name/clk] - $goal}]
+      if {abs($off) <= 15.0} {
+        continue
+      }
+      set tile_target($name) [expr {$tile_target($name) - $off}]
+    }
+    set best [nearest $iterm $free $tile_target($name)]
+    if {$best eq ""} {
+      error "no tree buffer within 80 um of $name/clk"
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+  }
+  estimate_parasitics -placement
+}
+set arrivals {}
+foreach inst $tiles {
+  lappend arrivals [format %.0f [arrival [$inst getName]/clk]]
+}
+puts [format "Tiles joined the tree for %.1f ps, their clock pins now at %s ps" $goal [join $arrivals ", "]]
+
+# PORT REGISTERS
+# Port budgets count from the mean clock arrival at the registers, and the
+# registers on port paths must see the clock within 5% of the period of that
+# mean, 50 ps for clk. The tree builder balances the sinks it sees and knows
+# nothing of ports, so each clk port register that is off by more than 20 ps
+# is moved. A gated branch whose port registers are off together moves as a
+# whole, its clock gate joining the free tree where the gate's arrival brings
+# them to the mean. A leaf buffer whose port registers are off together moves
+# the same way within its branch. A register that is still off joins the
+# buffer of its branch whose output, with its wire, arrives nearest the mean. The ring's 10 ns period leaves its own 500 ps.
+set port_patterns {win_* req_* vec_*}
+set tolerance 20.0
+set clock clk
+if {[catch {mean_clock_arrival $clock} mean]} {
+  set mean [mean_clock_arrival $clock slow]
+}
+set registers [port_register_clocks $clock $port_patterns]
+set moved 0
+set leaves 0
+set gates 0
+foreach round {1 2 3} {
+  # Gates first: a branch whose port registers are off together.
+  set offsets {}
+  foreach iterm $registers {
+    set root [branch_root [$iterm getNet]]
+    set driver [$root getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend offsets [$driver getInst] [expr {[arrival [pin_name $iterm]] - $mean}]
+    }
+  }
+  dict for {gate values} $offsets {
+    set values [lsort -real $values]
+    set middle [lindex $values [expr {[llength $values] / 2}]]
+    if {abs($middle) <= $tolerance} {
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    set target [expr {[arrival [$gate getName]/CLK] - $middle}]
+    set free [buffers_below [[$block findBTerm $clock] getNet]]
+    set best [nearest $gate_clock $free $target]
+    if {$best eq ""} {
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect [[$best findITerm Y] getNet]
+    incr gates
+    puts [format "%s/CLK to %s, its port registers %.1f ps off" [$gate getName] [$best getName] $middle]
+  }
+  estimate_parasitics -placement
+
+  # Then leaves: a buffer whose port registers are off together moves up or
+  # down its own branch, clear of the buffers below it.
+  set offsets {}
+  foreach iterm $registers {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+      dict lappend offsets [$driver getInst] [expr {[arrival [pin_name $iterm]] - $mean}]
+    }
+  }
+  dict for {leaf values} $offsets {
+    set values [lsort -real $values]
+    set middle [lindex $values [expr {[llength $values] / 2}]]
+    if {abs($middle) <= $tolerance} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set below [concat [list $leaf] [buffers_below [[$leaf findITerm Y] getNet]]]
+    set candidates {}
+    foreach buffer [buffers_below [branch_root [$input getNet]]] {
+      if {[lsearch -exact $below $buffer] < 0} {
+        lappend candidates $buffer
+      }
+    }
+    set best [nearest $input $candidates [expr {[arrival [$leaf getName]/A] - $middle}]]
+    if {$best eq "" || [[$best findITerm Y] getNet] eq [$input getNet]} {
+      continue
+    }
+    $input disconnect
+    $input connect [[$best findITerm Y] getNet]
+    incr leaves
+  }
+  estimate_parasitics -placement
+
+  # Then each register within its own branch, at most three to a buffer.
+  set taken {}
+  foreach iterm $registers {
+    set offset [expr {[arrival [pin_name $iterm]] - $mean}]
+    if {abs($offset) <= $tolerance} {
+      continue
+    }
+    set candidates [buffers_below [branch_root [$iterm getNet]]]
+    set best [nearest $iterm $candidates $mean]
+    if {$best eq "" || ([dict exists $taken $best] && [dict get $taken $best] >= 3)} {
+      continue
+    }
+    set net [[$best findITerm Y] getNet]
+    if {$net ne [$iterm getNet]} {
+      $iterm disconnect
+      $iterm connect $net
+      dict incr taken $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+}
+
+set worst 0.0
+set over 0
+foreach iterm $registers {
+  set offset [expr {[arrival [pin_name $iterm]] - $mean}]
+  set worst [expr {max($worst, abs($offset))}]
+  if {abs($offset) > 50.0} {
+    incr over
+  }
+}
+puts [format "%s: %d port registers; %d gates, %d leaf buffers and %d registers moved; worst %.1f ps from the mean %.1f ps, %d over 50 ps" \
+  $clock [llength $registers] $gates $leaves $moved $worst $mean $over]
+
+source $::env(FLOW_COMMON)/post_cts.tcl
