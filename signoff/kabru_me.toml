@@ -140,13 +140,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# The scan ports are static in functional mode, and the SDC still gives them
-# the window port's budget so that nothing is left unconstrained.
+# The scan ports are static in functional mode. The SDC times them with no
+# delay outside, only so that nothing is left unconstrained, since a tile's
+# chain ends run from its pins to the die edge.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.4]
-output_ns = [0.0, 0.4]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # The scan ports run at 100 MHz in shift, with 40% of the period each way.
 [[timing.port]]
@@ -154,3 +155,10 @@ name = ["scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# POWER
+# Power is taken over the workload bracket alone, since the workload run goes
+# on with further brackets for the bench.
+[power]
+from_ns = "bracket_start_ns"
+to_ns = "bracket_end_ns"

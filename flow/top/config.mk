@@ -74,13 +74,15 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
 # CLOCK TREE
 # The tree builder places the tiles, the SRAMs and the clock gates on its macro
-# tree and balances it against the register tree. After it, post_cts.tcl
-# moves the tiles to the top's mean arrival less their insertion and brings
-# the port registers to the mean, then reads the constraints again, so that
-# port budgets follow the tree, and repairs setup and hold. Earlier passes
-# took the macros off the tree and hung them after it; their gate-enable
-# misses came from the scan bypass of the reset, which the flow now times at
-# the shift period (runs/top_closure.rst).
+# tree and balances it against the register tree. Its clusters hold 16 sinks
+# within 25 um. After it, post_cts.tcl moves leaf buffers to their registers
+# and brings the port registers to the mean clock arrival, then reads the
+# constraints again, so that port budgets follow the tree, and repairs setup
+# and hold. Earlier passes took the macros off the tree and hung them after
+# it; their gate-enable misses came from the scan bypass of the reset, which
+# the flow now times at the shift period (runs/top_closure.rst).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_SDC_FILE = $(SDC_FILE)

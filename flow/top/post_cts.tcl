@@ -176,73 +176,44 @@ proc nearest {iterm candidates target} {
   return $best
 }
 
-# TILES
-# The tree builder clocks the tiles with the gates and SRAMs on its macro
-# tree, 40 to 100 ps before the top's registers less the tile's insertion.
-# Each tile joins the free tree where its registers meet the top's mean.
-set tile_view [lsearch -inline $::env(ADDITIONAL_LIBS) *kabru_tile_slow.lib]
-if {$tile_view eq ""} {
-  error "no slow tile view in ADDITIONAL_LIBS"
-}
-set channel [open $tile_view]
-set view [read $channel]
-close $channel
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> earliest]
-    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"} $view -> latest]} {
-  error "no clock-tree path in $tile_view"
-}
-set tile_insertion [expr {($earliest + $latest) / 2.0}]
-
-set top_arrivals {}
+# LEAF BUFFERS
+# The tree builder left some leaf buffers in a column by the bank macros, up
+# to 100 um from the registers they drive, and the far registers' clock slew
+# reached 150 ps at the slow corner. Each buffer that drives register clock
+# pins from more than 15 um away from their middle moves to it.
+set leaves_placed 0
 foreach inst [$block getInsts] {
-  if {[is_register [[$inst getMaster] getName]] && [$inst findITerm CLK] ne "NULL"} {
-    set clocks [get_property [get_pins -quiet [$inst getName]/CLK] clocks]
-    if {[llength $clocks] && [get_full_name [lindex $clocks 0]] eq "clk"} {
-      lappend top_arrivals [arrival [$inst getName]/CLK]
+  if {![is_buffer $inst]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [is_register [[$sink getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
   }
-}
-set top_mean [expr {[tcl::mathop::+ {*}$top_arrivals] / [llength $top_arrivals]}]
-set goal [expr {$top_mean - $tile_insertion}]
-set free [buffers_below [[$block findBTerm clk] getNet]]
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "kabru_tile"} {
-    lappend tiles $inst
-    set tile_target([$inst getName]) $goal
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [$inst getLocation] x y
+  if {[ord::dbu_to_microns [expr {abs($x - $middle_x) + abs($y - $middle_y)}]] > 15.0} {
+    $inst setLocation [expr {int($middle_x)}] [expr {int($middle_y)}]
+    incr leaves_placed
   }
 }
-if {[llength $tiles] != 8} {
-  error "expected 8 tiles, found [llength $tiles]"
-}
-
-# A tile's clock pin loads its buffer, so a second round aims each tile that
-# is still off by more than 15 ps as far the other way.
-foreach round {1 2} {
-  foreach inst $tiles {
-    set name [$inst getName]
-    set iterm [$inst findITerm clk]
-    if {$round == 2} {
-      set off [expr {[arrival $name/clk] - $goal}]
-      if {abs($off) <= 15.0} {
-        continue
-      }
-      set tile_target($name) [expr {$tile_target($name) - $off}]
-    }
-    set best [nearest $iterm $free $tile_target($name)]
-    if {$best eq ""} {
-      error "no tree buffer within 80 um of $name/clk"
-    }
-    $iterm disconnect
-    $iterm connect [[$best findITerm Y] getNet]
-  }
-  estimate_parasitics -placement
-}
-set arrivals {}
-foreach inst $tiles {
-  lappend arrivals [format %.0f [arrival [$inst getName]/clk]]
-}
-puts [format "Tiles joined the tree for %.1f ps, their clock pins now at %s ps" $goal [join $arrivals ", "]]
+detailed_placement
+estimate_parasitics -placement
+puts "Moved $leaves_placed leaf buffers to the middle of their registers"
 
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival at the registers, and the
