@@ -25,6 +25,7 @@
     "top": "kabru_me_tb",
     "files": [
       "rtl/kabru_bank_ram.sv",
+      "rtl/kabru_copy_buffer.sv",
       "rtl/kabru_field_ram.sv",
       "rtl/kabru_inflight_queue.sv",
       "rtl/kabru_me.sv",
