@@ -328,3 +328,37 @@ moves):
 In C12 the window writer's state registers, all on one leaf at the west
 edge and 63 ps late, moved together to one earlier buffer and loaded it
 until they were 108 ps late. Moving the leaf buffer itself fixed them.
+
+Moving the tiles worked on run H's placement (their clock pins at 407 to
+486 ps against 456 ps) but not on the second pass's, where three tiles landed
+110 to 255 ps late, and the CTS stage of that build ended with setup at
+-41.6 ps and hold at -65.6 ps after repair. The tiles now keep the builder's
+place.
+
+Clock slew
+----------
+
+Sign-off also holds register clock pins to 60 ps of slew at the typical
+corner, and the first pass had 190 of 4,233 above it, up to 179 ps, all in
+the read registers' gated branches. On the second pass's placement the
+builder put the leaf buffers of those branches in a column by the bank
+macros, up to 100 um from their registers, which gave 131 ps at the far
+register (slow corner, placement parasitics). Runs on the second pass's
+placement, all with the port step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tree
+     - clock pins over 60 ps, slow corner (macros included)
+     - setup / hold after repair
+   * - C13
+     - clusters of 16 sinks within 25 um
+     - 431, worst 236 ps (a tile)
+     - +0.5 ps / -0.6 ps
+   * - C14
+     - C13, then each leaf buffer more than 15 um from the middle of its
+       registers moved there (91 buffers)
+     - 23, worst 192 ps (an SRAM)
+     - not repaired in this run

@@ -1,6 +1,7 @@
 # Detailed routing took up to 12 ps of hold from the tile's input paths, so
-# the repair at global route keeps 20 ps at the top as well.
-set ::env(HOLD_SLACK_MARGIN) 20
+# the repair at global route keeps 15 ps at the top. With 20 ps it worked
+# through 1,905 endpoints, one at a time, for over half an hour.
+set ::env(HOLD_SLACK_MARGIN) 15
 
 # CLOCK WIRES
 # With the tree's double-spacing rule on its 560 nets, global routing kept
@@ -22,3 +23,4 @@ puts "Took the non-default rule off $relaxed clock nets"
 set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
+
