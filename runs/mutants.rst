@@ -48,3 +48,19 @@ weakness of the bench, argued here and not proved.
   the cost gate not held open in reset, and ``terms_valid`` stuck at 1. The
   cost accumulator restarts on ``in_first``, and ``out_cost`` changes only
   while ``out_valid`` is low.
+
+Second pass RTL
+---------------
+
+On the RTL of commit "Top: per-bank select copies, a reference-row
+register" the draw changed, and ``--only coverage,mutants`` gave 27 of 30
+and 18 of 20 for the top. The new survivor held bit 2 of the writer's copy
+of the bracket shift at 0: no bracket in any run had a shift with that bit
+set in a way that changed a result. The ``shifts`` case, run in the workload
+run after the other extra brackets, has shifts 4 and 6, and its generator
+refuses data in which clearing any set shift bit leaves the vector words
+unchanged. With it the bench fails on that fault, and the top's mutants are
+28 of 30 and 18 of 20 (``--only lock,design,bench,coverage,mutants``, lines
+99.2% and branches 98.7%). The four survivors left are the ones argued
+above: the idle bank enable, the read-register gate open in reset (two
+draws) and the second waiting entry's slot.
