@@ -54,8 +54,13 @@ def check(arguments):
     renamed = work / sequential.name.replace("RVT", "LVT")
     renamed.write_text(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_L", sequential.read_text()))
 
+    # The read path's copy buffers are RVT buffers of the kit.
+    buffers = next(CELL_MODELS.glob("asap7sc7p5t_INVBUF_RVT_*.v"), None)
+    if buffers is None:
+        raise CheckError(f"no buffer cell models under {CELL_MODELS}")
+
     # SIMULATION
-    sources = [str(root / name) for name in files] + [str(renamed), str(CHECKS / "four_state_tb.sv")]
+    sources = [str(root / name) for name in files] + [str(renamed), str(buffers), str(CHECKS / "four_state_tb.sv")]
     started = time.monotonic()
     run(["iverilog", "-g2012", "-o", "four_state.vvp", "-s", "four_state_tb"] + sources,
         work / "compile.log", arguments.timeout, work)
