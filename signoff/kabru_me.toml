@@ -140,14 +140,14 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# The scan ports are static in functional mode. The SDC times them with no
-# delay outside, only so that nothing is left unconstrained, since a tile's
+# The scan ports are static in functional mode. The SDC gives them 5% of the
+# period outside, only so that nothing is left unconstrained, since a tile's
 # chain ends run from its pins to the die edge.
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 
 # The scan ports run at 100 MHz in shift, with 40% of the period each way.
 [[timing.port]]

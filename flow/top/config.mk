@@ -72,6 +72,13 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 
+# ELECTRICAL REPAIR
+# The second pass left 207 pins above the kit's 320 ps slew at the slow
+# corner after routing, most at the ends of long wires that the estimate at
+# global route had passed. The repairs aim 20% inside the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # CLOCK TREE
 # The tree builder places the tiles, the SRAMs and the clock gates on its macro
 # tree and balances it against the register tree. Its clusters hold 16 sinks

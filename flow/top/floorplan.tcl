@@ -128,15 +128,17 @@ foreach bank [macros_of fakeram7_64x256 16] {
 
 # VECTOR FIELDS
 # Level 2 above level 1, pins facing west to the sequencer, clear of the east
-# pins so that the port registers can sit at the edge.
+# pins so that the port registers can sit at the edge. The two stand apart
+# like the bank rows, since level 2's lowest pin met level 1's edge in the
+# second pass's last router marker.
 lassign [size_of fakeram_256x64] field_width field_height
 set field_left [expr {$core_right - 24.0 - $field_width}]
 
 foreach field [macros_of fakeram_256x64 2] {
   if {[index_in $field field] == 2} {
-    place $field $field_left $spine_middle R0
+    place $field $field_left [expr {$spine_middle + $bank_row_gap / 2}] R0
   } else {
-    place $field $field_left [expr {$spine_middle - $field_height}] R0
+    place $field $field_left [expr {$spine_middle - $bank_row_gap / 2 - $field_height}] R0
   }
 }
 

@@ -73,15 +73,15 @@ port_budget $ring_edge 4000 {ring_in_valid ring_in_write ring_in_addr[*] ring_in
 # SCAN
 # Chains 0 to 35 shift on clk and chain 36 on ring_clk. Shift gives each port
 # 40% of the shift period outside. In func mode the scan ports carry nothing
-# and the specification sets them no budget, so the delays outside are zero
-# and only keep the ports constrained: a tile's chain ends run from its pins to
-# the die edge, which a 40% budget at 1 GHz would not leave room for.
+# and the specification sets them no budget, so they get 5% of the period
+# outside, which keeps them constrained: a tile's chain ends run from its pins
+# to the die edge, which a 40% budget at 1 GHz would not leave room for.
 if {$shift} {
   set scan_budget_clk [expr {0.4 * $period}]
   set scan_budget_ring [expr {0.4 * $ring_period}]
 } else {
-  set scan_budget_clk 0
-  set scan_budget_ring 0
+  set scan_budget_clk [expr {0.05 * $period}]
+  set scan_budget_ring [expr {0.05 * $ring_period}]
 }
 set clk_scan_in {}
 set clk_scan_out {}

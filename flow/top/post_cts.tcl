@@ -176,6 +176,31 @@ proc nearest {iterm candidates target} {
   return $best
 }
 
+# CLOCK GATES
+# The wrapper's ICGx1 drove its branch's first buffer over a long wire, with
+# 185 ps of slew and 91 ps of delay at a read-register gate in the second
+# pass. Each gate of the top becomes an ICGx3 and stands next to the first
+# buffer of its branch. The tile keeps its own gates.
+set stronger [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+if {$stronger eq "NULL"} {
+  error "no ICGx3_ASAP7_75t_L in the libraries"
+}
+set gates_placed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} {
+    continue
+  }
+  $inst swapMaster $stronger
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+      $inst setLocation {*}[[$iterm getInst] getLocation]
+      incr gates_placed
+      break
+    }
+  }
+}
+puts "Moved $gates_placed clock gates next to the first buffers of their branches"
+
 # LEAF BUFFERS
 # The tree builder left some leaf buffers in a column by the bank macros, up
 # to 100 um from the registers they drive, and the far registers' clock slew
