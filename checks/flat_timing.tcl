@@ -7,8 +7,23 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set run flat_${mode}_$corner
 
 # ANNOTATION
-# The clock tree's dummy loads drive no net and are left out. Every other
-# driver, input ports too, must be annotated in full.
+# Drivers whose net has no load, such as the clock tree's dummy loads, the
+# unread window bits and the SRAM outputs that nothing reads, are left out.
+# Every other driver, input ports too, must be annotated in full.
+proc loaded {driver} {
+  if {[string first / $driver] < 0} {
+    set net [get_nets -quiet $driver]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $driver]]
+  }
+  if {$net in {"" NULL}} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set outputs [get_ports -quiet [get_full_name $net] -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $outputs] > 0}]
+}
+
 set annotation $reports/$run.annotation.rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set section ""
@@ -18,7 +33,7 @@ foreach line [split [read [open $annotation]] "\n"] {
   if {[regexp {^Found [0-9]+ (unannotated|partially unannotated) drivers} $line -> section]} {
     lappend counted $section
   } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
-    if {[string first / $driver] < 0 || [get_nets -quiet -of_objects [get_pins $driver]] ni {"" NULL}} {
+    if {[loaded $driver]} {
       lappend missing $driver
     }
   } elseif {$section eq "partially unannotated" && [regexp {^ (\S+)$} $line -> driver]} {

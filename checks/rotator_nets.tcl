@@ -108,7 +108,9 @@ if {![dict size $on_path]} {
 }
 
 # ROUTED LENGTHS
-report_wire_length -net [dict keys $on_path] -detailed_route -file $lengths
+# The command finds nets by the timer's names, which carry no escapes, and
+# reports the database's names.
+report_wire_length -net [lmap name [dict keys $on_path] {string map {\\ {}} $name}] -detailed_route -file $lengths
 set rows {}
 set stream [open $lengths]
 gets $stream header
@@ -120,7 +122,12 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {[llength $rows] != [dict size $on_path]} {
-  fail "[llength $rows] routed lengths for [dict size $on_path] nets in $lengths"
+  set reported {}
+  foreach row $rows {
+    dict set reported [lindex $row 1] 1
+  }
+  set absent [lsearch -all -inline -not -exact [lmap name [dict keys $on_path] {expr {[dict exists $reported $name] ? "" : $name}}] ""]
+  fail "[llength $rows] routed lengths for [dict size $on_path] nets in $lengths, none for [lindex $absent 0] and [expr {[llength $absent] - 1}] more"
 }
 set rows [lsort -real -decreasing -index 0 $rows]
 lassign [lindex $rows 0] longest net pin
