@@ -79,7 +79,7 @@ $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
 
 # TILE CHECKS
-.PHONY: tile-check tile-picture tile-route-picture
+.PHONY: tile-check tile-picture tile-route-picture top-route-picture
 
 tile-check: tile-place
 	openroad -exit -no_splash -no_init flow/check_floorplan.tcl
@@ -91,6 +91,10 @@ tile-picture: tile-place
 tile-route-picture: tile-final
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_tile/results/6_final.odb PICTURE_WIDTH=800 \
 	  PICTURE_PNG=$(BUILD)/kabru_tile/final.png openroad -no_splash -gui -exit flow/common/picture.tcl
+
+top-route-picture: top-final
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_me/results/6_final.odb PICTURE_WIDTH=800 \
+	  PICTURE_PNG=$(BUILD)/kabru_me/final.png openroad -no_splash -gui -exit flow/common/picture.tcl
 
 # TILE VIEWS
 # The abstract and each corner's Liberty are written in sessions of their own,

@@ -172,3 +172,39 @@ without taps.
      - 10 (router)
      - 
 
+   * - top_closure, second pass
+     - kabru_me
+     - placement (ideal clocks)
+     - -19.7
+     - -20
+     - 
+     - 
+     - 
+     - 
+   * - top_closure, second pass
+     - kabru_me
+     - clock tree, setup and hold repair
+     - +0.5
+     - 0
+     - -0.6
+     - 
+     - 
+     - 
+   * - top_closure, second pass
+     - kabru_me
+     - global route, setup and hold repair
+     - +0.06
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 
+   * - top_closure, second pass
+     - kabru_me
+     - detailed route and GDS (sign-off)
+     - -47.3
+     - -620
+     - -8.2
+     - 0
+     - deck clean; 1 router marker
+     - 6,108

@@ -362,3 +362,80 @@ placement, all with the port step:
        registers moved there (91 buffers)
      - 23, worst 192 ps (an SRAM)
      - not repaired in this run
+
+Second pass to GDS
+------------------
+
+Placement of the second pass gave -19.7 ps (one endpoint, flow timing at
+the slow corner with ideal clocks). Global route of that placement
+(``make top-report``) left no overflow. Its cuts through the spine count
+the nets whose west-east guides cross each column: 3,089 at the rotator
+column (2,496 wires on M2, 1,346 on M4, 478 on M6), 2,274 and 2,467 at the
+reference buffers beside it, and 933 to 2,184 at the bank columns. The
+routing usage is in runs/top_congestion.png; the rotator column and the
+channels above and below the bank rows are the busiest.
+
+The second pass took the RTL of commit "Top: per-bank select copies, a
+reference-row register" from synthesis, with the new grid, the bank rows
+apart and the tree above. Global route reached no overflow, and its repair
+ended at +0.06 ps setup and +6.0 ps hold (flow timing). Its hold repair
+works through the endpoints one at a time, each with a legalisation: with a
+20 ps margin on 1,905 endpoints it ran for over half an hour, twice stopped
+by hand in the belief that it had stalled, and with 15 ps (802 endpoints) it
+took 17 minutes. Detailed routing on 14 threads took 49 minutes and left one
+marker after 64 rounds: vector field 2's lowest pin against field 1's edge,
+the same fault as the banks', which the fields' placement now avoids.
+
+.. list-table:: Sign-off on the second pass (``--record``)
+   :header-rows: 1
+
+   * - check
+     - first pass
+     - second pass
+   * - setup, func SS
+     - -453 ps (scan ports), -329 ps
+     - -47.3 ps, 41 endpoints, TNS -0.62 ns
+   * - hold, FF
+     - -208 ps, 2,792 endpoints
+     - -8.2 ps, 12 endpoints
+   * - clock slew over 60 ps at TT
+     - 190 of 4,233 pins, worst 179 ps
+     - 14 of 4,299 pins, worst 163 ps
+   * - port registers more than 50 ps from the mean, SS
+     - 175 of 516, worst 194 ps
+     - 211 of 517, worst 66 ps
+   * - data slew over 320 ps, SS
+     - 819 pins
+     - 207 pins
+   * - static drop, VDD
+     - 2.37%
+     - 1.62%
+   * - DRC (sampled windows)
+     - M6.W.2 558, V7.M7.EN.1 174
+     - clean
+   * - router markers
+     - 10
+     - 1
+
+The worst setup path runs from a bank read register through the rotator's
+AND-OR into a tile's window input. The register's clock came through an
+ICGx1 whose output wire to its branch's first buffer had 185 ps of slew,
+and the register's own output carried 21 fF. The port registers were within
+36 ps of the mean on the tree's estimated wires but not on the routed ones,
+where the window input register's gated branch arrived 66 ps early. The
+RTL comparison reports the 368 data inputs of tiles 0 and 4 as differing,
+while the bench passes on the final netlist in every run; this is not
+resolved.
+
+The third pass's inputs answer the setup path's gate and the slew: each top
+clock gate becomes an ICGx3 next to its branch's first buffer, and the
+electrical repairs aim 20% inside the limits. The vector fields stand apart,
+and the func-mode scan ports get 5% of the period outside, since sign-off's
+constraint check refused a zero budget.
+
+Measured outline
+----------------
+
+The second pass's die is 600.00 um by 267.30 um (160,380 um2), with the core
+1.08 um inside each edge (158,510 um2), as sign-off recorded it in
+runs/signoff.csv. These are the figures for the outline to join the limits.

@@ -8,47 +8,59 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed search tile](runs/tile_final.png)
-
-The top level after its first routing pass is in runs/top_final.png.
+![routed engine](runs/top_final.png)
 
 The design is **not signed off**. The tile signs off: a full run of
-`signoff` on the routed tile gives SIGNOFF PASS (commit "Tile signs off",
-runs/excerpts/tile_signoff.txt). The top level has had its first pass
-to GDS: routed with 10 detailed-routing violations left, setup and hold
-open, and through part of sign-off (runs/excerpts/top_first_pass.txt). The pass was built from the RTL of
-commit "Writer conditions from east registers" and the flow of commit "Top
-global route without clock double spacing". It misses setup by 302 ps at
-global route, and its clock tree leaves the registers behind clock gates up
-to 300 ps after the others, so hold is not repaired in this pass. The latest
-RTL (commit "Writer keeps a copy of the bracket's settings") places at
--185 ps in a separate build (runs/top_closure.rst). The table gives each
-target with the best figure measured so far and the run that made it.
+`signoff` on the routed tile gives SIGNOFF PASS with 27 checks, on the RTL
+and bench of commit "Tile bench list names the copy buffer"
+(runs/excerpts/tile_signoff.txt). The top level has had its second pass to
+GDS, built from the RTL of commit "Top: per-bank select copies, a
+reference-row register" and the flow of commit "Global-route hold margin
+15 ps". Its full sign-off run (runs/excerpts/top_second_pass.txt) passes
+function, structure, equivalence, LVS, IR drop, power, parasitics and
+corners, and leaves setup, hold, clock skew at the ports, slew, one router
+marker and the RTL comparison of two tiles' inputs open; signoff/pending
+lists each with its figure. The run's verdict was SIGNOFF FAIL: ten checks
+failed only on pending rows that the run had outgrown, and the constraint
+check refused the zero budget of the func-mode scan ports, which the SDC has
+raised to 5% of the period since (`--only sdc,constrained,exceptions` then
+passes on the same layout). The fixes for the second pass's misses are in
+commit "Third pass inputs" and later, and have not been through the flow.
+The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
+three corners, netlist, SPEF and SDC) were built from the tile's layout and
+the top's second pass. RTL is frozen at commit "Top: per-bank select copies, a reference-row
+register": from here on an RTL change needs a reason from a report, a
+review or a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run, tile sign-off run of commit "Tile signs off" |
+| block period | 64 cycles | 64 | bench workload run (second-pass sign-off run) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
-| results against the reference model | bit-exact | 12 of 12 bench runs pass | same run |
-| RTL coverage | 90% lines and branches | pass | same run |
-| mutants | 85% | tile 30 of 30 (its own modules); top 28 of 30 and 18 of 20 | same run; top `--only mutants` (runs/mutants.rst) |
-| tile cells | about 24,000 | 26,805 after synthesis | same run |
+| results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
+| RTL coverage | 90% lines and branches | 99.2% lines, 98.7% branches | same run |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 30 of 30 (its own modules) | same run; tile sign-off run (runs/mutants.rst) |
+| tile cells | about 24,000 | 26,805 after synthesis | tile sign-off run |
+| top own cells | about 20,000 | 29,280 after synthesis | second-pass sign-off run |
 | tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
-| tile setup at SS, 1.0 ns | 0 ps or better | +5.2 ps | tile sign-off run |
-| tile hold at FF | 0 ps or better | +7.9 ps | tile sign-off run |
-| tile IR drop | 1% | pass | tile sign-off run |
-| tile DRC, LVS, routing, antennas | clean | pass | tile sign-off run |
-| tile power at TT, workload bracket | reported | 10.22 mW | tile sign-off run |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 1.90% (711 of 37,325) | checks/design_figures.tcl |
-| top own cells | about 20,000 | 29,091 after synthesis (29,119 cells less 8 tiles and 20 SRAMs) | top synthesis of commit "Writer conditions from east registers" |
-| top setup at SS | 0 ps or better | -214.8 ps, TNS -40.1 ns routed (flow timing, 6_finish report), setup repair after the tree only | runs/top_closure.rst, first pass |
-| top hold | 0 ps or better | 2,496 endpoints miss routed, hold not repaired | same run |
-| top clock insertion (clk, SS) | balanced | 440 to 814 ps | checks/design_figures.tcl on the first pass |
-| top global-route overflow | 0 | 0 (M2, M4, M6 at 15% adjustment, no clock double spacing) | same run |
-| top size, structure, crossings, placement, macros, grid, antennas, constraints | sign-off checks | pass on the first-pass routed top | runs/excerpts/top_first_pass.txt |
-| top IR drop, DRC, LVS | 2%, clean, clean | not run | |
-| rotator worst setup slack and longest net | reported | not measured (needs the routed top) | |
-| scan flush | every chain shifts | tile 4 chains; top 37 chains of 177 to 1,014 flops after the tree and global route | checks/scan_flush.py on the first pass |
+| tile setup at SS, hold at FF | 0 ps or better | +5.2 ps, +7.9 ps | tile sign-off run |
+| tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
+| tile power, workload bracket | reported | 10.22 mW | tile sign-off run |
+| top placed WNS (slow corner, ideal clocks) | about -50 ps or better | -19.7 ps | second pass, 3_detailed_place report |
+| top setup at SS | 0 ps or better | -47.3 ps, 41 endpoints, TNS -0.62 ns | second-pass sign-off run |
+| top hold at FF | 0 ps or better | -8.2 ps, 12 endpoints | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 211 of 517 port registers off (worst 66 ps); 14 of 4,299 pins over (worst 163 ps) | same run |
+| top data slew | 320 ps at SS | 207 pins over, worst 434 ps | same run |
+| top IR drop | 2% | VDD 1.62%, VSS 0.96% | same run |
+| top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
+| top routing | no marker | 1 M4 spacing marker at the vector fields | same run |
+| top equivalence to synthesis, RTL comparison | proved | equivalence passes; the RTL comparison leaves tiles 0 and 4's inputs open | same run |
+| top power, workload bracket | reported | 201.7 mW (tiles at 10.22 mW each) | same run |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.4% standard-cell utilization | checks/design_figures.tcl on the second pass |
+| top clock insertion (clk, SS) | balanced | 458 to 755 ps | same script |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.41% (181 of 44,244) | same script |
+| flat timing across the hierarchy | 0 ps or better | func: setup -91.1 ps at SS, hold -12.1 ps at FF; shift passes at every corner | checks/flat_timing.tcl on the second pass |
+| rotator | reported | worst setup -73.8 ps, longest bank-to-tile net 429.45 um | checks/rotator.tcl on the second pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed netlists |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
@@ -81,6 +93,7 @@ Verilator, Icarus Verilog and Python 3.
 | `python3 tests/check_cases.py` | regenerates the cases and compares them with the committed ones |
 | `make tile-place`, `make tile-grt`, `make tile-route` | the tile's flow up to that stage |
 | `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
+| `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, rotator, figures, scan flush, four-state) |
 | `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
