@@ -208,3 +208,12 @@ without taps.
      - 0
      - deck clean; 1 router marker
      - 6,108
+   * - top_closure, third pass
+     - kabru_me
+     - detailed route and GDS (flow timing, no sign-off)
+     - -49.1
+     - -348
+     - 
+     - 0
+     - 1 (router)
+     - 

@@ -439,3 +439,40 @@ Measured outline
 The second pass's die is 600.00 um by 267.30 um (160,380 um2), with the core
 1.08 um inside each edge (158,510 um2), as sign-off recorded it in
 runs/signoff.csv. These are the figures for the outline to join the limits.
+
+Third pass, flow figures only
+-----------------------------
+
+The third pass took the inputs of commit "Third pass inputs" (fields apart,
+top gates as ICGx3 beside their branches, 20% electrical margins, scan
+budget 5%) from synthesis, in a build folder of its own. No sign-off check
+has run on it. Flow figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - second pass
+     - third pass
+   * - placement (ideal clocks)
+     - -19.7 ps
+     - -178.3 ps (window writer, shift setting into the conversion)
+   * - after the tree and repair
+     - +0.5 ps setup, -0.6 ps hold
+     - -4.5 ps setup, -4.7 ps hold
+   * - port registers more than 50 ps off after the tree (estimate)
+     - 0 of 511
+     - 29 of 511, worst 73.5 ps
+   * - global route, after repair
+     - +0.06 ps, no overflow
+     - +0.52 ps, no overflow
+   * - routed (6_finish report)
+     - -47.3 ps (sign-off), TNS -0.62 ns
+     - -49.1 ps, TNS -0.35 ns
+   * - router markers
+     - 1 (vector fields)
+     - 1 (M2 spacing at bank 3 of set 1's pin ram_data[123])
+
+The fields' marker is gone and a bank pin marker took its place. The third
+pass is not better on setup, and the placement's conversion path came back;
+the second pass stays the reference in the README.

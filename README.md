@@ -25,7 +25,7 @@ failed only on pending rows that the run had outgrown, and the constraint
 check refused the zero budget of the func-mode scan ports, which the SDC has
 raised to 5% of the period since (`--only sdc,constrained,exceptions` then
 passes on the same layout). The fixes for the second pass's misses are in
-commit "Third pass inputs" and later, and have not been through the flow.
+commit "Third pass inputs" and later. A third pass with them reached GDS with flow timing only (-49.1 ps, one router marker at a bank pin) and no sign-off run; runs/top_closure.rst has its figures.
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC) were built from the tile's layout and
 the top's second pass. RTL is frozen at commit "Top: per-bank select copies, a reference-row
