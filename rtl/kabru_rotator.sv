@@ -18,12 +18,26 @@ module kabru_rotator
 
   // SELECT REGISTERS
   // Each tile has its own one-hot copy of (r + t) mod 8, so that the only logic
-  // between the read registers and the tile inputs is one AND-OR level.
+  // between the read registers and the tile inputs is one AND-OR level. The
+  // copies of tiles t and t + 4 decode the same row with one bit inverted,
+  // which synthesis found equal and merged, so that one register served two
+  // tiles and the proof against the RTL could not pair them (tiles 0 and 4 in
+  // the second pass). Each tile's decoder reads the row through copy buffers
+  // of its own, which keeps the copies apart.
   logic [TILES-1:0][BANKS-1:0] select;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      select[t] <= BANKS'(1) << 3'(cut_row[2:0] + 3'(t));
+  for (genvar t = 0; t < TILES; t++) begin : g_select
+    logic [2:0] row;
+
+    for (genvar i = 0; i < 3; i++) begin : g_bit
+      kabru_copy_buffer u_row_buffer (
+        .in  (cut_row[i]),
+        .out (row[i])
+      );
+    end
+
+    always_ff @(posedge clk) begin
+      select[t] <= BANKS'(1) << 3'(row + 3'(t));
     end
   end
 
