@@ -73,10 +73,20 @@ $(1)-clean:
 endef
 
 tile_floorplan_inputs := flow/common/scan_swap.tcl
-top_cts_inputs := flow/common/post_cts.tcl
+top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
+top_eco_inputs := flow/top/eco.tcl flow/top/clock_procs.tcl
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
+
+# ROUTED ECO
+# The top's ECO on the routed database writes 5_4_eco.odb beside the routed
+# one. It is not yet in the chain to the final stage, because its detailed
+# route did not converge in its one full trial (runs/top_closure.rst).
+.PHONY: top-eco
+
+top-eco: top-route
+	$(call stage,kabru_me,top,eco,route,route,$(top_eco_inputs),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DONT_USE))
 
 # TILE CHECKS
 .PHONY: tile-check tile-picture tile-route-picture top-route-picture

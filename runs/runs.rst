@@ -217,3 +217,30 @@ without taps.
      - 0
      - 1 (router)
      - 
+   * - top_closure, third pass
+     - kabru_me
+     - sign-off run (runs/excerpts/top_third_pass.txt)
+     - -49.1 (sign-off)
+     - -322
+     - -8.7 (sign-off)
+     - 0
+     - deck clean; 2 routing-rule markers
+     - 
+   * - top_closure, routed ECO on the third pass
+     - kabru_me
+     - ECO edits and repair; its detailed route stopped
+     - +6.9 (estimate)
+     - 0
+     - +4.3 (estimate)
+     - 
+     - not run
+     - 
+   * - top_closure, fourth pass
+     - kabru_me
+     - clock tree
+     - +1.0
+     - 0
+     - +1.0
+     - 
+     - 
+     - 

@@ -476,3 +476,130 @@ has run on it. Flow figures at the slow corner:
 The fields' marker is gone and a bank pin marker took its place. The third
 pass is not better on setup, and the placement's conversion path came back;
 the second pass stays the reference in the README.
+
+Third pass, sign-off
+--------------------
+
+``signoff run signoff/kabru_me.toml -j 8 --record`` on the third pass
+(runs/excerpts/top_third_pass.txt) passed DRC, LVS, IR drop, power,
+equivalence, gatesim, bench, coverage, mutants, parasitics and corners.
+Against the second pass it left fewer misses open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second pass
+     - third pass
+   * - setup, func SS
+     - -47.3 ps, 41 endpoints, TNS -0.62 ns
+     - -49.1 ps, 23 endpoints, TNS -0.32 ns
+   * - hold, func FF
+     - -8.2 ps, 12 endpoints
+     - -8.7 ps, 8 endpoints (and -0.1 ps at TT)
+   * - port registers over 50 ps (SS, TT, FF)
+     - 211, -, -
+     - 94, 7, 1 (worst 75.3 ps)
+   * - clock-pin slew at TT over 60 ps
+     - 14 pins, worst 163 ps
+     - 12 pins, worst 115 ps
+   * - data slew at SS over 320 ps
+     - 207 pins, worst 434 ps
+     - 20 pins, worst 395 ps
+   * - routing rules
+     - 1 marker
+     - 2 (M2 spacing at a bank pin, M4 end-of-line by a supply strap at the vector fields)
+
+The worst setup path now runs from the window writer's write-data register
+to a bank's write data. It carries five hold buffers, because the bank's
+clock arrives 67 ps before the register's, and then a chain of six placement
+buffers across the spine. The port registers were aligned on the late
+arrival at the slow corner, while sign-off measures each register midway
+between its early and late arrival. With the 5% derates the late arrival is
+about 15 ps later, so most port registers came out early. The tree step now
+measures as sign-off does.
+
+The run's verdict also failed ``levels``, because the rotator's RTL changed
+while it ran. The rtl check still reported tiles 0 and 4. Their select
+registers had been merged by synthesis, since the decoders of tiles t and
+t + 4 differ only in one inverted bit. Each tile's decoder now reads the row
+through copy buffers of its own, and the synthesised netlist keeps all 64
+select registers. The tile signed off again on that RTL (SIGNOFF PASS, 27
+checks).
+
+Routed ECO
+----------
+
+The routed ECO (flow/top/eco.tcl, make target ``top-eco``) runs between
+detailed routing and the final report. It extracts the routed wires, then
+works in this order:
+
+- a port register early by more than 25 ps at the slow corner gets a buffer
+  ahead of its leaf net's early group (BUFx2, BUFx4f or BUFx8 by the group's
+  size), repeated while the group stays early; a late one moves to the buffer
+  of its branch that reaches it nearest the mean
+- a clock pin over 50 ps of slew at the slow corner gets a BUFx12f at the
+  middle of its cluster of far pins
+- repair_design at 20% margins, repair_timing for setup and hold at 5 ps
+- only added and resized cells are legalised, and only nets whose pins
+  changed lose their wires before global and detailed routing
+
+Two trials ran on the third pass's routed database. The first stopped in the
+detailed router with connectivity errors and then a crash. A resized cell's
+pins have other shapes, and the nets on them still had their old wires, so
+the net signature now includes each pin's cell. The second trial gave these
+figures in its own log (5_4_eco.log), the last two on wire-load estimates
+for the nets that it changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold
+     - port registers over 50 ps (slow, fast)
+   * - extracted, before any edit
+     - -49.1 ps, TNS -318 ps
+     - -11.2 ps
+     - 94, 0 (worst 75.3 ps)
+   * - after 46 delay buffers and 11 clock-slew buffers
+     - -49.4 ps
+     - -28.4 ps
+     - 0, 0 (worst 29.6 ps)
+   * - after repair (240 buffers and 78 resized cells for slew, 23 resized for setup, 206 hold buffers)
+     - +6.9 ps
+     - +4.3 ps
+     - 0, 0
+
+The count before any edit equals sign-off's (94 at SS), so the stage now
+measures the ports as sign-off does. Its detailed route, though, went over
+the whole design in its first round instead of the 1,171 nets that had lost
+their wires, and it had 395,594 violations at 20% of that round, against
+1,525 at the same point of the routing stage. It was stopped there, and the
+cause is not found. The stage stays outside the chain to the final stage
+(``make top-eco``), and no layout from it exists.
+
+Fourth pass, to the tree
+------------------------
+
+The fourth pass takes the rotator's copy buffers and the tree step's new
+measure from synthesis. Flow figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - third pass
+     - fourth pass
+   * - placement (ideal clocks)
+     - -178.3 ps
+     - -80.0 ps, TNS -0.40 ns
+   * - after the tree and repair (placement estimates)
+     - -4.5 ps setup, -4.7 ps hold
+     - +1.0 ps setup, +1.0 ps hold
+   * - port registers more than 50 ps off after the tree (estimate, now midway between early and late)
+     - 29 of 511, on the late arrival
+     - 41 of 511, worst 72.9 ps
+
+Its global and detailed routing were started at the end of the session, and
+no figure from them is recorded here.

@@ -12,55 +12,65 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS with 27 checks, on the RTL
-and bench of commit "Tile bench list names the copy buffer"
-(runs/excerpts/tile_signoff.txt). The top level has had its second pass to
-GDS, built from the RTL of commit "Top: per-bank select copies, a
-reference-row register" and the flow of commit "Global-route hold margin
-15 ps". Its full sign-off run (runs/excerpts/top_second_pass.txt) passes
-function, structure, equivalence, LVS, IR drop, power, parasitics and
-corners, and leaves setup, hold, clock skew at the ports, slew, one router
-marker and the RTL comparison of two tiles' inputs open; signoff/pending
-lists each with its figure. The run's verdict was SIGNOFF FAIL: ten checks
-failed only on pending rows that the run had outgrown, and the constraint
-check refused the zero budget of the func-mode scan ports, which the SDC has
-raised to 5% of the period since (`--only sdc,constrained,exceptions` then
-passes on the same layout). The fixes for the second pass's misses are in
-commit "Third pass inputs" and later. A third pass with them reached GDS with flow timing only (-49.1 ps, one router marker at a bank pin) and no sign-off run; runs/top_closure.rst has its figures.
+of commit "Rotator: each tile's select decoder reads the row through copy
+buffers of its own" and the bench before it (runs/excerpts/tile_signoff.txt
+has the earlier run's lines; the latest run gave the same verdict).
+
+The top's latest full sign-off run is on its third pass to GDS, built from
+the RTL of commit "Top: per-bank select copies, a reference-row register"
+and the flow inputs of commit "Third pass inputs" (run at commit "Checks:
+flat timing leaves out drivers with no load", runs/excerpts/top_third_pass.txt).
+It passes function, coverage, mutants, structure, equivalence, DRC, LVS, IR
+drop, power, parasitics and corners. It leaves setup, hold, clock skew at
+the ports, clock-pin and data slew, two routing-rule markers and the RTL
+comparison of two tiles' inputs open, each with its figure in
+`signoff/pending`. The run's verdict was SIGNOFF FAIL, with `levels` failed
+as well, because the rotator's RTL changed while it ran. The tile has signed
+off again on that RTL since.
+
+A routed ECO stage (`make top-eco`) brought the third pass to +6.9 ps setup,
++4.3 ps hold and every port register within 30 ps of the mean on its own
+estimates, but its detailed route did not converge and no layout came from
+it. A fourth pass with the rotator's RTL change has reached the clock tree
+(+1.0 ps on placement estimates). runs/top_closure.rst has the record of
+each pass.
+
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC) were built from the tile's layout and
-the top's second pass. RTL is frozen at commit "Top: per-bank select copies, a reference-row
-register": from here on an RTL change needs a reason from a report, a
-review or a failing test, and coverage runs in CI.
+the top's second pass. RTL is frozen at commit "Top: per-bank select copies,
+a reference-row register". Its one later change, the rotator's copy buffers,
+answers the rtl check's report on the third pass. Any further change needs a
+reason from a report, a review or a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (second-pass sign-off run) |
+| block period | 64 cycles | 64 | bench workload run (third-pass sign-off run) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.7% branches | same run |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 30 of 30 (its own modules) | same run; tile sign-off run (runs/mutants.rst) |
 | tile cells | about 24,000 | 26,805 after synthesis | tile sign-off run |
-| top own cells | about 20,000 | 29,280 after synthesis | second-pass sign-off run |
+| top own cells | about 20,000 | 29,280 after synthesis | third-pass sign-off run |
 | tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
 | tile setup at SS, hold at FF | 0 ps or better | +5.2 ps, +7.9 ps | tile sign-off run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
 | tile power, workload bracket | reported | 10.22 mW | tile sign-off run |
 | top placed WNS (slow corner, ideal clocks) | about -50 ps or better | -19.7 ps | second pass, 3_detailed_place report |
-| top setup at SS | 0 ps or better | -47.3 ps, 41 endpoints, TNS -0.62 ns | second-pass sign-off run |
-| top hold at FF | 0 ps or better | -8.2 ps, 12 endpoints | same run |
-| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 211 of 517 port registers off (worst 66 ps); 14 of 4,299 pins over (worst 163 ps) | same run |
-| top data slew | 320 ps at SS | 207 pins over, worst 434 ps | same run |
+| top setup at SS | 0 ps or better | -49.1 ps, 23 endpoints, TNS -0.32 ns | third-pass sign-off run |
+| top hold at FF and TT | 0 ps or better | -8.7 ps, 8 endpoints; -0.1 ps at TT, 1 endpoint | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 94 of 518 port registers off at SS, 7 at TT, 1 at FF (worst 75.3 ps); 12 of 4,299 pins over (worst 115 ps) | same run |
+| top data slew | 320 ps at SS | 20 pins over, worst 395 ps | same run |
 | top IR drop | 2% | VDD 1.62%, VSS 0.96% | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
-| top routing | no marker | 1 M4 spacing marker at the vector fields | same run |
+| top routing | no marker | 2 markers: M2 spacing at a bank pin, M4 end-of-line by a strap at the vector fields | same run |
 | top equivalence to synthesis, RTL comparison | proved | equivalence passes; the RTL comparison leaves tiles 0 and 4's inputs open | same run |
-| top power, workload bracket | reported | 201.7 mW (tiles at 10.22 mW each) | same run |
+| top power, workload bracket | reported | 201.3 mW (tiles at 10.22 mW each) | same run |
 | top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.4% standard-cell utilization | checks/design_figures.tcl on the second pass |
 | top clock insertion (clk, SS) | balanced | 458 to 755 ps | same script |
 | SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.41% (181 of 44,244) | same script |
 | flat timing across the hierarchy | 0 ps or better | func: setup -91.1 ps at SS, hold -12.1 ps at FF; shift passes at every corner | checks/flat_timing.tcl on the second pass |
 | rotator | reported | worst setup -73.8 ps, longest bank-to-tile net 429.45 um | checks/rotator.tcl on the second pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed netlists |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed tile and the second pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
@@ -93,6 +103,7 @@ Verilator, Icarus Verilog and Python 3.
 | `python3 tests/check_cases.py` | regenerates the cases and compares them with the committed ones |
 | `make tile-place`, `make tile-grt`, `make tile-route` | the tile's flow up to that stage |
 | `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
+| `make top-eco` | the routed ECO of the top, written beside the routed database (its detailed route does not converge yet) |
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, rotator, figures, scan flush, four-state) |
 | `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks |
@@ -105,3 +116,11 @@ redone when the content of their inputs changes.
 ## Open items
 
 What is not met stands in `signoff/pending`, one row each with its figure.
+Besides those rows:
+
+- The routed ECO's detailed route went over the whole design and did not
+  converge on the third pass, and the cause is not found.
+- The four top mutants that survive are argued in runs/mutants.rst, not
+  caught by a test.
+- Flat timing, the rotator check, the design figures and the scan flush
+  last ran on the second pass.
