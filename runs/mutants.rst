@@ -64,3 +64,30 @@ unchanged. With it the bench fails on that fault, and the top's mutants are
 99.2% and branches 98.7%). The four survivors left are the ones argued
 above: the idle bank enable, the read-register gate open in reset (two
 draws) and the second waiting entry's slot.
+
+Internal checks
+---------------
+
+On the RTL of commit "Rotator: each tile's select decoder reads the row
+through copy buffers of its own" the draw is unchanged, and ``--only
+lock,design,bench,coverage,mutants`` gave 28 of 30 and 18 of 20 again, with
+the same four survivors. Three checks inside the design were then tried in
+the bench:
+
+- a bank macro's enable is high only in the cycle after a read or write of
+  that bank
+- every read-register gate is open while the clk domain is in reset, as the
+  specification's section on resets requires of every clock gate
+- a read register holds its value across an edge where ``cut_valid`` was low
+
+They never fired on the RTL (16 of 16 bench items), and each failed all 12
+bench runs on a hand-made copy of the first three survivors' faults. The
+design check rejects a bench that reaches inside the design (16 places), so
+the checks were taken out again and the three survivors stay argued above.
+
+The fourth survivor cannot be reached. A waiting block launches when the
+running search reaches its count of 63, and the next block's first beat is
+held until its set's previous search has issued its last read (the
+specification's block schedule). A block therefore closes at least one cycle
+after its predecessor launched, ``waiting_valid[1]`` is never set, and the
+faulty branch never runs.

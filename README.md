@@ -13,8 +13,7 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS with 27 checks, on the RTL
 of commit "Rotator: each tile's select decoder reads the row through copy
-buffers of its own" and the bench before it (runs/excerpts/tile_signoff.txt
-has the earlier run's lines; the latest run gave the same verdict).
+buffers of its own" and the bench before it (runs/excerpts/tile_signoff.txt).
 
 The top's latest full sign-off run is on its third pass to GDS, built from
 the RTL of commit "Top: per-bank select copies, a reference-row register"
@@ -65,11 +64,11 @@ reason from a report, a review or a failing test, and coverage runs in CI.
 | top routing | no marker | 2 markers: M2 spacing at a bank pin, M4 end-of-line by a strap at the vector fields | same run |
 | top equivalence to synthesis, RTL comparison | proved | equivalence passes; the RTL comparison leaves tiles 0 and 4's inputs open | same run |
 | top power, workload bracket | reported | 201.3 mW (tiles at 10.22 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.4% standard-cell utilization | checks/design_figures.tcl on the second pass |
-| top clock insertion (clk, SS) | balanced | 458 to 755 ps | same script |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.41% (181 of 44,244) | same script |
-| flat timing across the hierarchy | 0 ps or better | func: setup -91.1 ps at SS, hold -12.1 ps at FF; shift passes at every corner | checks/flat_timing.tcl on the second pass |
-| rotator | reported | worst setup -73.8 ps, longest bank-to-tile net 429.45 um | checks/rotator.tcl on the second pass |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.6% standard-cell utilization | checks/design_figures.tcl on the third pass |
+| top clock insertion (clk, SS) | balanced | 468 to 713 ps | same script |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.41% (186 of 45,213) | same script |
+| flat timing across the hierarchy | 0 ps or better | func: setup -150.1 ps at SS (scan_in into a tile's scan flop), hold -14.6 ps at FF (window port input); shift: hold -1.1 ps at FF | checks/flat_timing.tcl on the third pass |
+| rotator | reported | worst setup -22.7 ps, longest bank-to-tile net 429.71 um | checks/rotator.tcl on the third pass |
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed tile and the second pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
@@ -122,5 +121,6 @@ Besides those rows:
   converge on the third pass, and the cause is not found.
 - The four top mutants that survive are argued in runs/mutants.rst, not
   caught by a test.
-- Flat timing, the rotator check, the design figures and the scan flush
-  last ran on the second pass.
+- Flat timing's worst func path at SS passes a tile's scan input buffer
+  timed at 867 ps for 18.9 fF, which points to a parasitic annotation fault
+  in the check rather than the layout. This is not confirmed.
