@@ -237,7 +237,7 @@ without taps.
      - 
    * - top_closure, fourth pass
      - kabru_me
-     - clock tree
+     - clock tree; global route's hold repair stopped at -113.4 ps
      - +1.0
      - 0
      - +1.0

@@ -601,5 +601,8 @@ measure from synthesis. Flow figures at the slow corner:
      - 29 of 511, on the late arrival
      - 41 of 511, worst 72.9 ps
 
-Its global and detailed routing were started at the end of the session, and
-no figure from them is recorded here.
+Its global route's hold repair found 2,796 endpoints with hold violations.
+After 1,730 rounds its worst endpoint was still -113.4 ps (a read register's
+scan input) and TNS -10.3 ns, down from -51.6 ns, and the run was stopped.
+The third pass ended the same step at +0.52 ps, so the cause is looked for
+at the tree before the fourth pass goes on.

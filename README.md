@@ -31,7 +31,7 @@ A routed ECO stage (`make top-eco`) brought the third pass to +6.9 ps setup,
 +4.3 ps hold and every port register within 30 ps of the mean on its own
 estimates, but its detailed route did not converge and no layout came from
 it. A fourth pass with the rotator's RTL change has reached the clock tree
-(+1.0 ps on placement estimates). runs/top_closure.rst has the record of
+(+1.0 ps on placement estimates), and its global route's hold repair was stopped at -113.4 ps. runs/top_closure.rst has the record of
 each pass.
 
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
@@ -69,7 +69,7 @@ reason from a report, a review or a failing test, and coverage runs in CI.
 | SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.41% (186 of 45,213) | same script |
 | flat timing across the hierarchy | 0 ps or better | func: setup -150.1 ps at SS (scan_in into a tile's scan flop), hold -14.6 ps at FF (window port input); shift: hold -1.1 ps at FF | checks/flat_timing.tcl on the third pass |
 | rotator | reported | worst setup -22.7 ps, longest bank-to-tile net 429.71 um | checks/rotator.tcl on the third pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed tile and the second pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,031 flops (18,811), routed | checks/scan_flush.py on the routed tile and the third pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
