@@ -8,7 +8,7 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine](runs/top_final.png)
+![routed engine, third pass](runs/top_final.png)
 
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS with 27 checks, on the RTL
