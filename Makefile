@@ -65,8 +65,8 @@ $(1)-grt: $(1)-cts
 $(1)-route: $(1)-grt
 	$$(call stage,$(2),$(3),route,route,grt,$$($(1)_route_inputs),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$$(DONT_USE))
 
-$(1)-final: $(1)-route
-	$$(call stage,$(2),$(3),final,final,route,$$($(1)_final_inputs),do-finish do-gds,$$(DONT_USE))
+$(1)-final: $(1)-$$($(1)_before_final)
+	$$(call stage,$(2),$(3),final,final,$$($(1)_before_final),$$($(1)_final_inputs),do-finish do-gds,$$(DONT_USE))
 
 $(1)-clean:
 	rm -rf $(BUILD)/$(2)
@@ -75,14 +75,15 @@ endef
 tile_floorplan_inputs := flow/common/scan_swap.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
 top_eco_inputs := flow/top/eco.tcl flow/top/clock_procs.tcl
+tile_before_final := route
+top_before_final := eco
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
 
 # ROUTED ECO
-# The top's ECO on the routed database writes 5_4_eco.odb beside the routed
-# one. It is not yet in the chain to the final stage, because its detailed
-# route did not converge in its one full trial (runs/top_closure.rst).
+# The top's ECO on the routed database writes 5_4_eco.odb, which then stands
+# as 5_route.odb for the final stage.
 .PHONY: top-eco
 
 top-eco: top-route

@@ -606,3 +606,41 @@ After 1,730 rounds its worst endpoint was still -113.4 ps (a read register's
 scan input) and TNS -10.3 ns, down from -51.6 ns, and the run was stopped.
 The third pass ended the same step at +0.52 ps, so the cause is looked for
 at the tree before the fourth pass goes on.
+
+Fourth pass, clock wires at global route
+----------------------------------------
+
+The cause lay in the clock wires. A session that routed the fourth pass's
+tree database globally and compared each clock net's wire delay (driver
+output to its latest input, slow corner) with the placement estimate found
+694 clock nets 1,235 ps slower in total. One trunk net to the read-path
+gates (``net31905``, 157 um from its driver to its far sink) went from
+42.8 ps to 139.8 ps, and the roots of three read-path gated branches from
+about 16 ps to over 70 ps. The read registers' clock then arrived up to
+280 ps later than estimated, which gave the -113 ps hold at their scan
+inputs and -229 ps setup from them into the tiles' window inputs.
+
+The tree step estimates clock wires with M5's resistance, but the platform
+lets global routing put clock nets on M4, where the buses that cross the
+rotator column made them detour. With the clock nets held to M5 to M7
+(``set_routing_layers -clock M5-M7`` before global routing), the same
+comparison gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock routing layers
+     - total wire delay over the estimate (694 nets)
+     - ``net31905``
+     - worst other net
+   * - M4 to M7 (platform)
+     - 1,235 ps
+     - +97.0 ps
+     - +56.4 ps (a read-path gated root)
+   * - M5 to M7
+     - 729 ps
+     - +28.0 ps
+     - +34.6 ps (a tile's clock pin, 121 um from its buffer)
+
+The fourth pass's global route was run again with that change, from the
+same tree database.

@@ -95,6 +95,8 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+# Clock nets route on M5 to M7, as at global route.
+set_routing_layers -clock M5-M7
 global_route -start_incremental
 
 # PORT REGISTERS
@@ -188,7 +190,11 @@ figures "after clock edits"
 
 # DATA
 # Slew and capacitance 20% inside the kit's limits, as in the stages before,
-# then setup and hold with small margins.
+# then setup and hold with small margins. The tile's Liberty gives its inputs
+# no slew limit, so on the third pass a scan input's 525 um net reached
+# u_tile_3 with 1.8 ns of slew and only flat timing saw it. The kit's 320 ps
+# is set on the whole design here, tile pins included.
+set_max_transition 320 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
 repair_timing -hold -hold_margin 5 -max_passes 50
@@ -213,22 +219,30 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# Every net whose pins changed loses its wires and is routed again.
-set rerouted 0
+# On the third pass, destroying only the wires of the 1,171 nets whose pins
+# changed left the detailed router with 1,435,258 violations at 30% of its
+# first round, against 24,818 at the end of the routing stage's own first
+# round; it was stopped. Every signal wire is destroyed instead and the
+# design is routed again on the guides of the incremental global route, as
+# the sign-off tool's closing notes describe for an ECO that the router
+# cannot take on the old wires. The nets whose pins changed are counted.
+set changed 0
+set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
+    incr changed
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "ECO routing: $rerouted nets to route again"
+puts "ECO routing: $changed nets with changed pins; wires of $destroyed nets destroyed"
 global_route -end_incremental
 # The router takes the flow's own settings, as in the routing stage.
 set route_args ""
@@ -240,7 +254,23 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
+set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 $route_args]
+detailed_route {*}$route_args
+
+# Rerouted long nets can break the antenna rules again, so the routing
+# stage's repair rounds follow, as many as it allows.
+if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -257,3 +287,4 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb

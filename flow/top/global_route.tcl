@@ -24,3 +24,21 @@ set_global_routing_layer_adjustment M2 0.15
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
 
+
+# CLOCK LAYERS
+# The tree step estimates clock wires with M5's resistance, but the platform
+# lets global routing put them on M4, where the rotator column's crossing
+# buses made them detour. In the fourth pass, routed from M4 up, 694 clock
+# nets lost 1,235 ps of wire delay against the estimate, 97 ps on one trunk
+# to the read-path gates, and hold repair then stood at -113 ps on the read
+# registers. From M5 up the loss was 729 ps, 28 ps on that trunk.
+set_routing_layers -clock M5-M7
+
+# REPAIR ROUNDS
+# The fourth pass's hold repair here stood at -9.98 ps on one bank's write
+# data and TNS -27.6 ps from round 800 to round 1,090 without a change. The
+# repair ends after 800 rounds, and the routed ECO takes what is left.
+rename repair_timing_helper flow_repair_timing_helper
+proc repair_timing_helper {args} {
+  flow_repair_timing_helper {*}$args -max_iterations 800
+}
