@@ -644,3 +644,102 @@ comparison gave:
 
 The fourth pass's global route was run again with that change, from the
 same tree database.
+
+Fourth pass, global route to the ECO
+------------------------------------
+
+With the clock on M5 to M7, global routing had no overflow (15.7% of the
+resources used). Repair at global route (the stage log,
+slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - clock from M4 (stopped)
+     - clock from M5
+   * - setup endpoints before repair
+     - 423, worst -228.8 ps
+     - 21
+   * - setup after repair
+     - -80.0 ps
+     - +0.06 ps
+   * - hold endpoints before repair
+     - 2,796
+     - 1,538, worst -54.5 ps
+   * - hold after repair
+     - -113.4 ps after 1,730 rounds, stopped
+     - -9.98 ps, TNS -27.6 ps, 289 buffers
+
+The hold repair stood at -9.98 ps (a bank's write data) for several hundred
+rounds before it ended by itself with RSZ-0064. The ``-max_iterations 800``
+that the hook passes to it did not bound those rounds. Detailed routing
+took 58 minutes on 14 threads and ended with no violation.
+
+The routed ECO then ran on that database for the first time in the chain.
+Its own figures, on the extracted wires before and on the wire-load
+estimate of its new nets after:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold
+     - port registers over 50 ps (slow, fast)
+   * - extracted, before any edit
+     - -75.1 ps, TNS -2.50 ns
+     - -42.2 ps
+     - 17, 2 (worst 63.3 ps)
+   * - 11 delay buffers, 43 registers moved up their branch, 5 clock-slew buffers
+     - -74.8 ps
+     - -47.1 ps
+     - 0, 0 (worst 25.7 ps)
+   * - repair (1,700 buffers and 245 resized cells for slew with the 320 ps limit on every pin, 100 resized for setup, 12 hold buffers)
+     - +5.0 ps
+     - -46.2 ps
+     - 0, 0
+
+Hold stays at -46 ps on the write data of set 1's bank 3. The path report
+on the extracted wires shows why: that bank's clock pin is 100 um from its
+leaf buffer (62.5 ps of wire, 142 ps slew at the fast corner), behind a
+157 um trunk (``net31905``, 104.6 ps), so the bank captures 174 ps after the
+window writer launches. A scan of every clock net on the routed pass found
+22 of 694 with more than 30 ps of wire delay, the worst 98.7 ps over 157 um,
+all with sinks 70 to 157 um from their driver. The tree builder's estimate
+put ``net31905`` at 42.8 ps. These long clock nets are the next fix, at the
+tree step, before the next pass.
+
+Long clock wires, checked at global route
+-----------------------------------------
+
+The tree step now gives clock nets a repeater every 60 um
+(``repair_clock_nets -max_wire_length 60``) after its gate and leaf moves and
+before it aligns the port registers. The resizer warns that spacing under
+151 um adds delay, which holds for M5 alone but not for the routed wires
+above. On the fourth pass's placement, in a scratch folder, the tree step
+then inserted 99 buffers in 56 nets, and the same comparison against a
+global route (clock on M5 to M7) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree step
+     - mean clk insertion (estimate)
+     - port registers over 50 ps (estimate)
+     - worst clock net over its estimate at global route
+     - ``net31905`` at global route
+   * - fourth pass
+     - 619.8 ps
+     - 41 of 511
+     - +34.6 ps
+     - 70.8 ps
+   * - with 60 um repeaters
+     - 656.3 ps
+     - 1 of 511
+     - +19.5 ps
+     - 16.7 ps
+
+Setup and hold after the tree's repair were -0.00 ps and +0.63 ps on
+estimates. This change is not yet through a layout. It starts the fifth
+pass.

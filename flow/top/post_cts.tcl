@@ -65,9 +65,17 @@ foreach inst [$block getInsts] {
     incr leaves_placed
   }
 }
+puts "Moved $leaves_placed leaf buffers to the middle of their registers"
+
+# LONG CLOCK WIRES
+# Routed, the fourth pass had 22 clock nets with more than 30 ps of wire,
+# up to 98.7 ps on a 157 um trunk that the estimate put at 42.8 ps, and a
+# bank's clock pin 100 um from its leaf buffer. Clock nets get a repeater
+# every 60 um before the port registers are aligned.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 60
 detailed_placement
 estimate_parasitics -placement
-puts "Moved $leaves_placed leaf buffers to the middle of their registers"
 
 # PORT REGISTERS
 # Port budgets count from the mean clock arrival at the registers, and the
