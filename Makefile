@@ -76,14 +76,15 @@ tile_floorplan_inputs := flow/common/scan_swap.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
 top_eco_inputs := flow/top/eco.tcl flow/top/clock_procs.tcl
 tile_before_final := route
-top_before_final := eco
+top_before_final := route
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
 
 # ROUTED ECO
-# The top's ECO on the routed database writes 5_4_eco.odb, which then stands
-# as 5_route.odb for the final stage.
+# The top's ECO on the routed database writes 5_4_eco.odb beside it. It is
+# outside the chain to the final stage, because on the fourth pass its routed
+# result was far worse than its input (runs/top_closure.rst).
 .PHONY: top-eco
 
 top-eco: top-route

@@ -743,3 +743,32 @@ global route (clock on M5 to M7) gave:
 Setup and hold after the tree's repair were -0.00 ps and +0.63 ps on
 estimates. This change is not yet through a layout. It starts the fifth
 pass.
+
+Fourth pass, the routed ECO in the chain
+----------------------------------------
+
+The ECO's detailed route, now on every net, converged as a fresh route
+does: 28,191 violations after its first round, none after its last, and no
+antenna violation (52 minutes on 14 threads). Its result, extracted, was
+far worse than its input::
+
+   ECO before: setup -75.1 ps, TNS -2501.9 ps, hold -42.2 ps; port registers over 50 ps: 17 slow, 2 fast, worst 63.3 ps
+   ECO after: setup -402.7 ps, TNS -47781.5 ps, hold -39.0 ps; port registers over 50 ps: 0 slow, 0 fast, worst 32.4 ps
+
+and its slew report listed 832 pins over the 320 ps limit, the worst at the
+ECO's own long-wire buffers and the tiles' rotator inputs::
+
+   wire39694/A                           320.00 1108.14 -788.14 (VIOLATED)
+   u_tile_1/in_reference[78]             320.00 1024.58 -704.58 (VIOLATED)
+   u_tile_1/in_window[62]                320.00 1002.85 -682.85 (VIOLATED)
+
+The repair had run after reading the extracted SPEF, and the resizer
+warned ``EST-0027 no estimated parasitics. Using wire load models.`` for
+the nets that it created, so its 1,700 slew buffers and its setup figure
+(+5.0 ps) rested on wires it could not see. The slew limit on the tile pins
+also put the rotator's nets, the most crowded in the design, among the
+nets it rebuilt. Which of these, or the rerouting of every net on the
+incremental guides, cost the 330 ps is not yet separated. The ECO is taken
+out of the chain again, the fourth pass is finished from its routing
+stage's own database, and the ECO stays a separate stage (``make
+top-eco``) until its repair works on parasitics that cover its own nets.

@@ -287,4 +287,3 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
