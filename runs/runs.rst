@@ -244,3 +244,48 @@ without taps.
      - 
      - 
      - 
+   * - top_closure, fourth pass, clock on M5 to M7
+     - kabru_me
+     - global route and repair
+     - +0.06
+     - 0
+     - -9.98
+     - 0
+     - 
+     - 
+   * - top_closure, fourth pass
+     - kabru_me
+     - detailed route (no violation) and GDS
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+   * - top_closure, fourth pass
+     - kabru_me
+     - sign-off run (runs/excerpts/top_fourth_pass.txt)
+     - -373.3 (sign-off)
+     - -3,338
+     - -42.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,890
+   * - top_closure, routed ECO on the fourth pass
+     - kabru_me
+     - ECO with full reroute, extracted
+     - -402.7
+     - -47,782
+     - -39.0
+     - 
+     - 0 (router)
+     - 
+   * - top_closure, fifth pass
+     - kabru_me
+     - global route and repair, before the slew limit on tile pins
+     - +0.46
+     - 0
+     - -5.3
+     - 0
+     - 
+     - 

@@ -772,3 +772,71 @@ incremental guides, cost the 330 ps is not yet separated. The ECO is taken
 out of the chain again, the fourth pass is finished from its routing
 stage's own database, and the ECO stays a separate stage (``make
 top-eco``) until its repair works on parasitics that cover its own nets.
+
+Fourth pass, signed off from its routing stage
+----------------------------------------------
+
+The fourth pass was finished from its own routed database (the ORFS
+``do-finish do-gds`` targets on it, since the tree step's inputs had moved
+on to the fifth pass by then) and signed off in full
+(runs/excerpts/top_fourth_pass.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - third pass
+     - fourth pass
+   * - setup, func SS
+     - -49.1 ps, 23 endpoints
+     - -373.3 ps, 124 endpoints, TNS -3.34 ns
+   * - hold, func FF
+     - -8.7 ps, 8 endpoints
+     - -42.5 ps, 335 endpoints
+   * - port registers over 50 ps (SS, TT, FF)
+     - 94, 7, 1 (worst 75.3 ps)
+     - 20, 5, 5 (worst 104.7 ps)
+   * - clock pins over 60 ps at TT
+     - 12 (worst 115 ps)
+     - 7 (worst 92.6 ps)
+   * - data pins over 320 ps at SS
+     - 20 (worst 395 ps)
+     - 16 (worst 367 ps)
+   * - routing markers
+     - 2
+     - 0
+   * - RTL comparison
+     - tiles 0 and 4 open
+     - pass
+   * - power, IR drop (VDD, VSS)
+     - 201.3 mW, 1.62%, 0.96%
+     - 200.5 mW, 1.62%, 0.96%
+
+The worst setup paths run from scan inputs into tile pins::
+
+   0.7375 ^ scan_in[30] (in)
+   0.7840 ^ wire11156/Y (BUFx16f_ASAP7_75t_R)      100.0 fF
+   1.7515 ^ u_tile_7/scan_in[2] (kabru_tile)       slew 2.91 ns, wire 968 ps
+   -0.3733   slack (VIOLATED)
+
+The same kind of net gave flat timing its -150.1 ps on the third pass. A
+probe of that path, run apart from the RTL and flow, found it real: 525 um
+from the port to u_tile_3, 264 um of it on M2, 12.9 kOhm and 92 fF in the
+top's SPEF, joined correctly to the tile's net at the boundary. The tile's
+Liberty gives its inputs no slew limit, so neither the flow's repair nor
+sign-off's slew check looks at these pins. The fifth pass sets the kit's
+320 ps on the whole design before repair at global route, so that these
+nets get repeaters. The rtl and routing checks failed only on their stale
+pending rows, which are removed.
+
+Fifth pass, to global route
+---------------------------
+
+With the 60 um clock repeaters, global route and repair gave setup
++0.46 ps and hold -5.3 ps (TNS -5.3 ps, 1,151 hold buffers), against
++0.06 ps and -9.98 ps (TNS -27.6 ps) on the fourth pass, with no overflow.
+The slew limit on every pin then came into the global-route hook, and the
+stage was run again: its electrical repair found 1,039 slew violations
+(270 before) and inserted 1,700 buffers in 986 nets, and setup repair again
+ended at +0.46 ps. Its hold repair and the routing after it had not ended
+when this record was written.

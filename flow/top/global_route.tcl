@@ -34,11 +34,10 @@ set_global_routing_layer_adjustment M6 0.15
 # registers. From M5 up the loss was 729 ps, 28 ps on that trunk.
 set_routing_layers -clock M5-M7
 
-# REPAIR ROUNDS
-# The fourth pass's hold repair here stood at -9.98 ps on one bank's write
-# data and TNS -27.6 ps from round 800 to round 1,090 without a change. The
-# repair ends after 800 rounds, and the routed ECO takes what is left.
-rename repair_timing_helper flow_repair_timing_helper
-proc repair_timing_helper {args} {
-  flow_repair_timing_helper {*}$args -max_iterations 800
-}
+# TILE INPUT SLEW
+# The tile's Liberty gives its inputs no slew limit, so repair left long
+# nets into them alone. On the fourth pass a scan input's net reached
+# u_tile_7 with over 1 ns of slew, and sign-off's worst setup (-373 ps) and
+# flat timing's both ran through such nets. The kit's 320 ps is set on the
+# whole design before repair.
+set_max_transition 320 [current_design]

@@ -1,0 +1,23 @@
+Top outline
+===========
+
+The top's outline as measured on its routed database by
+``checks/design_figures.tcl`` (``make top-figures``), for the limits to take
+up at RTL freeze. The floorplan sets it, and the third and fourth passes
+measured the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - width
+     - 600.00 um
+   * - height
+     - 267.30 um
+   * - die area
+     - 160,380 um2
+   * - core area (sign-off run)
+     - 158,510 um2
+   * - standard-cell utilization, fourth pass
+     - 8.2%
