@@ -289,3 +289,12 @@ without taps.
      - 0
      - 
      - 
+   * - top_closure, fifth pass, slew limit on every pin
+     - kabru_me
+     - global route and repair
+     - +0.46
+     - 0
+     - +6.48
+     - 0
+     - 
+     - 

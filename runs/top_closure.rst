@@ -838,5 +838,8 @@ With the 60 um clock repeaters, global route and repair gave setup
 The slew limit on every pin then came into the global-route hook, and the
 stage was run again: its electrical repair found 1,039 slew violations
 (270 before) and inserted 1,700 buffers in 986 nets, and setup repair again
-ended at +0.46 ps. Its hold repair and the routing after it had not ended
+ended at +0.46 ps. Hold repair stood at -5.27 ps on one read register's
+scan input for about 1,500 rounds, then reached +6.48 ps on every endpoint
+(short of its 15 ps margin, RSZ-0064). Global route is thus met on its own
+estimates at both corners. The fifth pass's detailed route had not ended
 when this record was written.

@@ -140,5 +140,6 @@ Besides those rows:
   it, because the tile's Liberty gives its inputs no slew limit, and the
   tile's views still don't.
 - The fifth pass (60 um clock repeaters, the slew limit on every pin at
-  global route) is in the flow and has reached global route; it is not yet
-  routed or signed off.
+  global route) is in the flow. Its global route meets setup (+0.46 ps)
+  and hold (+6.48 ps) on estimates with no overflow; it is not yet routed
+  or signed off.
