@@ -28,12 +28,15 @@ SIGNOFF FAIL, and `rtl` and `routing` failed only because their pending
 rows from the third pass had become stale, since both now pass. Those rows
 are removed.
 
-Against the third pass, routing and the RTL comparison now pass, and data
-slew and the port registers improved. Setup is worse (-373.3 ps against
--49.1 ps), because three scan inputs reach their tiles over long nets with
-up to 2.9 ns of slew, which the tile's Liberty leaves without a limit.
-Hold is worse too (-42.5 ps at FF on 335 endpoints), behind clock wires of
-up to 157 um whose routed delay was twice the tree step's estimate. The
+Against the third pass, routing and the RTL comparison now pass, data slew
+improved, and fewer port registers are off at SS (20 against 94), though
+the worst is further off. Setup is worse (-373.3 ps against -49.1 ps),
+because three scan inputs reach their tiles over long nets with up to
+2.9 ns of slew, which the tile's Liberty leaves without a limit. Hold is
+worse too (-42.5 ps at FF on 335 endpoints, all scan inputs). On the
+extracted wires, the worst hold at a bank's write data came from clock wires
+of up to 157 um whose routed delay was more than twice the tree step's
+estimate; the scan-input endpoints were not traced one by one. The
 fifth pass, now in the flow, takes both causes on: a clock repeater every
 60 um at the tree step, and the kit's 320 ps slew set on every pin before
 repair at global route. The routed ECO (`make top-eco`) made the fourth pass
@@ -45,8 +48,8 @@ three corners, netlist, SPEF and SDC) were built from the tile's layout and
 the top's second pass. RTL is frozen at commit "Top: per-bank select copies,
 a reference-row register". Its one later change, the rotator's copy buffers,
 answers the rtl check's report on the third pass, and the rtl check passes
-on the fourth. Any further change needs a
-reason from a report, a review or a failing test, and coverage runs in CI.
+on the fourth. Any further change needs a reason from a report, a review or
+a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
