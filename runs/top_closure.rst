@@ -842,5 +842,6 @@ ended at +0.46 ps. Hold repair stood at -5.27 ps on one read register's
 scan input for about 1,500 rounds, then reached +6.48 ps on every endpoint
 (short of its 15 ps margin, RSZ-0064). Global route is thus met on its own
 estimates at both corners. The fifth pass's detailed route came down from
-26,932 violations after its first round to 1 within 56 minutes, and was
-still in its last rounds when this record was written.
+26,932 violations after its first round and ended with 1 (56 minutes on 14
+threads). The routing stage is stamped; the final stage, sign-off and the
+project checks have not run on it.

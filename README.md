@@ -144,5 +144,6 @@ Besides those rows:
   tile's views still don't.
 - The fifth pass (60 um clock repeaters, the slew limit on every pin at
   global route) is in the flow. Its global route meets setup (+0.46 ps)
-  and hold (+6.48 ps) on estimates with no overflow; it is not yet routed
-  or signed off.
+  and hold (+6.48 ps) on estimates with no overflow, and its detailed
+  route ended with 1 violation. It has not been through the final stage or
+  sign-off.
