@@ -20,6 +20,14 @@ proc extract {name} {
 }
 extract 5_4_eco_before
 
+# The timer has the extracted wires, but the resizer sees no parasitics
+# source and falls back to wire-load models for every net (EST-0027). On the
+# fourth pass that made repair_design find 1,148 slew violations where the
+# extracted wires had 16, and 1,700 buffers routed to -402.7 ps. With the
+# placement source, only the nets that an edit touches are estimated again
+# and the rest keep their extracted values.
+est::set_parasitics_src placement
+
 # FIGURES
 # Port registers are judged as sign-off judges them: each register's latency
 # midway between its early and late arrival, against the mean of all
@@ -95,9 +103,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-# Clock nets route on M5 to M7, as at global route.
-set_routing_layers -clock M5-M7
-global_route -start_incremental
 
 # PORT REGISTERS
 # The tree step aligned the port registers on estimated wires; routed, the
@@ -194,10 +199,13 @@ figures "after clock edits"
 # no slew limit, so on the third pass a scan input's 525 um net reached
 # u_tile_3 with 1.8 ns of slew and only flat timing saw it. The kit's 320 ps
 # is set on the whole design here, tile pins included.
+# The margins allow for every net being routed again below. The fifth pass
+# lost 60 ps of setup and 32 ps of hold from global to detailed route.
 set_max_transition 320 [current_design]
+puts "ECO slew violations before repair: [sta::max_slew_violation_count]"
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 50
-repair_timing -hold -hold_margin 5 -max_passes 50
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_passes 50
+repair_timing -hold -hold_margin 10 -max_passes 50
 figures "after repair"
 
 # LEGALISATION
@@ -219,13 +227,12 @@ foreach inst $locked {
 check_placement -verbose
 
 # ROUTING
-# On the third pass, destroying only the wires of the 1,171 nets whose pins
-# changed left the detailed router with 1,435,258 violations at 30% of its
-# first round, against 24,818 at the end of the routing stage's own first
-# round; it was stopped. Every signal wire is destroyed instead and the
-# design is routed again on the guides of the incremental global route, as
-# the sign-off tool's closing notes describe for an ECO that the router
-# cannot take on the old wires. The nets whose pins changed are counted.
+# Every signal wire is destroyed and the design is routed again from global
+# route, with the global-route stage's settings and hook. Destroying only the
+# changed nets' wires left the detailed router with 1,435,258 violations at
+# 30% of its first round on the third pass. With the global router in
+# incremental mode during repair, repair_timing stopped on GRT-0703 on the
+# fifth pass.
 set changed 0
 set destroyed 0
 foreach net [$block getNets] {
@@ -243,7 +250,20 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO routing: $changed nets with changed pins; wires of $destroyed nets destroyed"
-global_route -end_incremental
+
+if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+}
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set access_args ""
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
 # The router takes the flow's own settings, as in the routing stage.
 set route_args ""
 append_env_var route_args dbProcessNode -db_process_node 1
