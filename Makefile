@@ -246,6 +246,17 @@ top-scan-flush: top-final tile-final
 top-four-state:
 	$(PYTHON) checks/four_state.py --work $(BUILD)/checks/top_four_state
 
+# The bench with checks bound inside the design, which sign-off's bench may
+# not hold. With the survivors of the mutant draw it fails on mutant 106
+# (runs/mutants.rst).
+.PHONY: internal-checks internal-checks-mutants
+
+internal-checks:
+	$(PYTHON) tests/internal/run.py --build $(BUILD)/checks/internal
+
+internal-checks-mutants:
+	$(PYTHON) tests/internal/run.py --build $(BUILD)/checks/internal --mutants
+
 # Every project check, each run to its end so that one failure hides no other.
 checks:
 	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures \
