@@ -75,8 +75,9 @@ endef
 tile_floorplan_inputs := flow/common/scan_swap.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
 top_eco_inputs := flow/top/eco.tcl flow/top/clock_procs.tcl
+top_vt_inputs := flow/top/extract.tcl flow/top/vt_swap.tcl
 tile_before_final := route
-top_before_final := route
+top_before_final := vt
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
@@ -89,6 +90,22 @@ $(eval $(call level,top,kabru_me,top))
 
 top-eco: top-route
 	$(call stage,kabru_me,top,eco,route,route,$(top_eco_inputs),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DONT_USE))
+
+# FLAVOUR SWAP
+# On the routed top, cells of failing paths change flavour within their
+# footprint, which needs no new wire, and the result stands as 5_route.odb
+# for the final stage.
+.PHONY: top-vt
+
+top-vt: top-route
+	@if $(PYTHON) flow/common/stamp.py $(BUILD)/kabru_me/stamps/vt --stage route --config flow/top/config.mk \
+	    --previous $(BUILD)/kabru_me/stamps/route --inputs $(top_vt_inputs) -- $(top_orfs); then \
+	  echo "kabru_me vt is up to date"; \
+	else \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap && \
+	  mv $(BUILD)/kabru_me/stamps/vt.new $(BUILD)/kabru_me/stamps/vt; \
+	fi
 
 # TILE CHECKS
 .PHONY: tile-check tile-picture tile-route-picture top-route-picture
