@@ -298,3 +298,21 @@ without taps.
      - 0
      - 
      - 
+   * - top_closure, fifth pass
+     - kabru_me
+     - detailed route (1 violation) and GDS, flow's final report
+     - -59.9
+     - -524
+     - -25.6
+     - 0
+     - 1 (router)
+     - 
+   * - top_closure, fifth pass
+     - kabru_me
+     - sign-off run (runs/excerpts/top_fifth_pass.txt)
+     - -59.9 (sign-off)
+     - -525
+     - -26.1 (sign-off)
+     - 0
+     - deck clean; 1 routing marker (M2 spacing)
+     - 6,272

@@ -843,5 +843,103 @@ scan input for about 1,500 rounds, then reached +6.48 ps on every endpoint
 (short of its 15 ps margin, RSZ-0064). Global route is thus met on its own
 estimates at both corners. The fifth pass's detailed route came down from
 26,932 violations after its first round and ended with 1 (56 minutes on 14
-threads). The routing stage is stamped; the final stage, sign-off and the
-project checks have not run on it.
+threads).
+
+Fifth pass, signed off
+----------------------
+
+The final stage ran on the routed database without the ECO, and
+``signoff run signoff/kabru_me.toml --record -j 8`` ran on it at commit
+c7af715 (runs/excerpts/top_fifth_pass.txt). The verdict is SIGNOFF FAIL
+with 25 checks passing. The slew limit on every pin took the scan-input
+nets off the worst paths, and setup improved from -373.3 ps to -59.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - fourth pass
+     - fifth pass
+   * - setup, func SS
+     - -373.3 ps, 124 endpoints, TNS -3.34 ns
+     - -59.9 ps, 27 endpoints, TNS -0.52 ns
+   * - hold, func FF
+     - -42.5 ps, 335 endpoints
+     - -26.1 ps, 15 endpoints
+   * - hold, func TT and SS
+     - -14.9 ps (15) and met
+     - -16.8 ps (2) and -10.8 ps (2)
+   * - port registers over 50 ps (SS, TT, FF)
+     - 20, 5, 5 (worst 104.7 ps)
+     - 13, 2, 2 (worst 89.3 ps)
+   * - clock pins over 60 ps at TT
+     - 7 (worst 92.6 ps)
+     - 15 (worst 81.4 ps)
+   * - data pins over 320 ps (SS, TT, FF)
+     - 16, 2, 1 (worst 367 ps)
+     - 7, 2, 13 (worst 383 ps)
+   * - routing markers
+     - 0
+     - 1 (M2 spacing)
+   * - power, IR drop (VDD, VSS)
+     - 200.5 mW, 1.62%, 0.96%
+     - 201.7 mW, 1.62%, 0.98%
+
+The worst setup path now runs from a bank read register into the farthest
+tile. The read register's clock arrives 454 ps after the tile's clock pin,
+because the read-path gates sit at the end of the tree, and the data then
+crosses the rotator column::
+
+   0.8102 ^ u_read_path.g_bank[0].segment_q[73]$_DFF_P_/CLK
+   1.4467 v place24394/Y (BUFx3_ASAP7_75t_L)
+   1.4861 v u_tile_7/in_window[73] (kabru_tile)
+   1.3561 ^ u_tile_7/clk (kabru_tile)
+  -0.0599   slack (VIOLATED)
+
+The hold misses are scan inputs of top registers (``SI`` pins in the
+reduction), and the one routing marker is the M2 spacing between a bank's
+read-data net (``g_set[1].g_bank[3].u_bank.ram_data[200]``) and its macro,
+the violation that the detailed router left. The flow's own final report
+agreed on setup (-59.9 ps, 27 endpoints) and hold (-25.6 ps). From global
+route to the routed database, setup lost 60 ps and hold 32 ps, and 53 pins
+rose over 320 ps, most of them tile inputs of the rotator's long nets that
+sign-off's slew check does not see.
+
+Routed ECO on the fifth pass
+----------------------------
+
+After ``read_spef`` the resizer had no parasitics source and fell back to
+wire-load models for every net (EST-0027), which is why the fourth pass's
+ECO found 1,148 slew violations and inserted 1,700 buffers. With
+``est::set_parasitics_src placement`` it keeps the extracted values and
+estimates only the nets that an edit touches. Repair then saw the 53 slew
+misses that the extracted wires have. With the global router held in
+incremental mode during repair, ``repair_timing`` stopped on GRT-0703, so
+the ECO now destroys every signal wire and routes the design again from a
+full global route with the stage's own settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step (flow's figures, extracted)
+     - setup
+     - hold
+     - port registers over 50 ps
+   * - routed fifth pass
+     - -59.9 ps, TNS -570 ps
+     - -25.6 ps
+     - 8 at SS, 1 at FF
+   * - after the clock edits and repair, before routing
+     - +14.6 ps
+     - +5.6 ps
+     - 0
+   * - routed again (0 violations, 91 minutes on 8 threads)
+     - -54.7 ps, TNS -331 ps
+     - -20.4 ps
+     - 0
+
+The reroute gave every net a new route, and the repair made on the old
+wires did not carry over. 91 pins rose above 320 ps, 65 of them inputs of
+logic cells, against 53 before. The ECO is not
+used, and ``make top-eco`` stays outside the chain to the final stage.
+

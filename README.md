@@ -15,37 +15,32 @@ The design is **not signed off**. The tile signs off: a full run of
 of commit "Rotator: each tile's select decoder reads the row through copy
 buffers of its own" and the bench before it (runs/excerpts/tile_signoff.txt).
 
-The top's latest full sign-off run is on its fourth pass to GDS, built from
-that same RTL and the flow inputs of commit "Top: clock nets route on M5 to
-M7 at global route, the routed ECO reroutes every wire and joins the chain
-to final", finished from its routing stage without the ECO (run at commit
-"Routed ECO out of the chain again", runs/excerpts/top_fourth_pass.txt). It
-passes function, coverage, mutants, structure, equivalence, DRC, LVS,
-routing, the RTL comparison, levels, IR drop, power, parasitics and
-corners. Setup, hold, clock skew at the ports, clock-pin slew and data slew
-stay open, each with its figure in `signoff/pending`. The verdict was
-SIGNOFF FAIL, and `rtl` and `routing` failed only because their pending
-rows from the third pass had become stale, since both now pass. Those rows
-are removed.
+The top's latest full sign-off run is on its fifth pass to GDS, built from
+that same RTL and the flow inputs of commit "Fifth pass routed: detailed
+route ended with 1 violation" and run at that commit
+(runs/excerpts/top_fifth_pass.txt). It passes function, coverage, mutants,
+structure, equivalence, DRC, LVS, the RTL comparison, levels, IR drop,
+power, parasitics and corners. Setup, hold, clock skew at the ports,
+clock-pin slew, data slew and one routing marker stay open, each with its
+figure in `signoff/pending`, and the verdict is SIGNOFF FAIL.
 
-Against the third pass, routing and the RTL comparison now pass, data slew
-improved, and fewer port registers are off at SS (20 against 94), though
-the worst is further off. Setup is worse (-373.3 ps against -49.1 ps),
-because three scan inputs reach their tiles over long nets with up to
-2.9 ns of slew, which the tile's Liberty leaves without a limit. Hold is
-worse too (-42.5 ps at FF on 335 endpoints, all scan inputs). On the
-extracted wires, the worst hold at a bank's write data came from clock wires
-of up to 157 um whose routed delay was more than twice the tree step's
-estimate; the scan-input endpoints were not traced one by one. The
-fifth pass, now in the flow, takes both causes on: a clock repeater every
-60 um at the tree step, and the kit's 320 ps slew set on every pin before
-repair at global route. The routed ECO (`make top-eco`) made the fourth pass
-worse (-402.7 ps) and is outside the chain to the final stage.
+Against the fourth pass, setup improved from -373.3 ps to -59.9 ps and hold
+at FF from -42.5 ps on 335 endpoints to -26.1 ps on 15. The kit's 320 ps
+slew limit on every pin at global route took the long scan-input nets off
+the worst paths. With the 60 um clock repeaters, port registers off at SS
+fell from 20 to 13, while clock pins over 60 ps at TT rose from 7 to 15.
+The worst setup path now runs from a bank read register, whose clock
+arrives 454 ps after the far tile's clock pin, across the rotator column
+into u_tile_7. Detailed routing left one M2 spacing violation at a bank
+macro, which sign-off's routing check reports. The routed ECO
+(`make top-eco`), now repairing on the extracted wires, reached +14.6 ps
+and +5.6 ps before routing, but rerouting every net took it back to
+-54.7 ps and -20.4 ps, so it stays outside the chain to the final stage.
 runs/top_closure.rst has the record of each pass.
 
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC) were built from the tile's layout and
-the top's second pass. RTL is frozen at commit "Top: per-bank select copies,
+the top's fifth pass. RTL is frozen at commit "Top: per-bank select copies,
 a reference-row register". Its one later change, the rotator's copy buffers,
 answers the rtl check's report on the third pass, and the rtl check passes
 on the fourth. Any further change needs a reason from a report, a review or
@@ -53,33 +48,33 @@ a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (fourth-pass sign-off run) |
+| block period | 64 cycles | 64 | bench workload run (fifth-pass sign-off run) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.7% branches | same run |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 30 of 30 (its own modules) | same run; tile sign-off run (runs/mutants.rst) |
 | tile cells | about 24,000 | 26,805 after synthesis | tile sign-off run |
-| top own cells | about 20,000 | 29,485 after synthesis | fourth-pass sign-off run |
+| top own cells | about 20,000 | 29,485 after synthesis | fifth-pass sign-off run |
 | tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
 | tile setup at SS, hold at FF | 0 ps or better | +5.2 ps, +7.9 ps | tile sign-off run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
 | tile power, workload bracket | reported | 10.22 mW | tile sign-off run |
 | top placed WNS (slow corner, ideal clocks) | about -50 ps or better | -19.7 ps | second pass, 3_detailed_place report |
-| top setup at SS | 0 ps or better | -373.3 ps, 124 endpoints, TNS -3.34 ns (scan inputs into tiles 7 and 3; the rotator at -75 ps) | fourth-pass sign-off run |
-| top hold at FF and TT | 0 ps or better | -42.5 ps, 335 endpoints (scan inputs); -14.9 ps at TT, 15 endpoints | same run |
-| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 20 of 518 port registers off at SS, 5 at TT, 5 at FF (worst 104.7 ps); 7 of 4,307 pins over (worst 92.6 ps) | same run |
-| top data slew | 320 ps at SS | 16 pins over, worst 367 ps | same run |
-| top IR drop | 2% | VDD 1.62%, VSS 0.96% | same run |
+| top setup at SS | 0 ps or better | -59.9 ps, 27 endpoints, TNS -0.52 ns (bank read registers into the far tiles) | fifth-pass sign-off run |
+| top hold at FF and TT | 0 ps or better | -26.1 ps, 15 endpoints (scan inputs); -16.8 ps at TT, 2 endpoints | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 13 of 518 port registers off at SS, 2 at TT, 2 at FF (worst 89.3 ps); 15 of 4,307 pins over (worst 81.4 ps) | same run |
+| top data slew | 320 ps at SS | 7 pins over, worst 383 ps (13 at FF) | same run |
+| top IR drop | 2% | VDD 1.62%, VSS 0.98% | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
-| top routing | no marker | pass, no marker | same run |
+| top routing | no marker | 1 marker (M2 spacing at a bank macro) | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | 200.5 mW (tiles at 10.22 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.2% standard-cell utilization | checks/design_figures.tcl on the fourth pass |
-| top clock insertion (clk, SS) | balanced | 316 to 845 ps | same script |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.47% (207 of 43,711) | same script |
-| flat timing across the hierarchy | 0 ps or better | func: setup -594.3 ps at SS (scan_in[30] into u_tile_7), hold -51.4 ps at FF (a tile's best cost into the reduction); shift: hold -23.4 ps at FF, setup passes | checks/flat_timing.tcl on the fourth pass |
-| rotator | reported | worst setup -99.7 ps, longest bank-to-tile net 417.80 um | checks/rotator.tcl on the fourth pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fourth pass |
+| top power, workload bracket | reported | 201.7 mW (tiles at 10.22 mW each) | same run |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.6% standard-cell utilization | checks/design_figures.tcl on the fifth pass |
+| top clock insertion (clk, SS) | balanced | 527 to 846 ps | same script |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.68% (306 of 44,715) | same script |
+| flat timing across the hierarchy | 0 ps or better | func: setup -88.1 ps at SS (a bank read register into u_tile_7's row window), hold -26.1 ps at FF (scan input in the reduction); shift: passes at every corner | checks/flat_timing.tcl on the fifth pass |
+| rotator | reported | worst setup -88.1 ps, longest bank-to-tile net 247.73 um | checks/rotator.tcl on the fifth pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fifth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
@@ -112,9 +107,11 @@ Verilator, Icarus Verilog and Python 3.
 | `python3 tests/check_cases.py` | regenerates the cases and compares them with the committed ones |
 | `make tile-place`, `make tile-grt`, `make tile-route` | the tile's flow up to that stage |
 | `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
-| `make top-eco` | the routed ECO of the top, written beside the routed database as 5_4_eco.odb (outside the chain to final, since it made the fourth pass worse) |
+| `make top-vt` | the flavour swap on the routed top, which stands as its routed database for the final stage |
+| `make top-eco` | the routed ECO of the top, written beside the routed database as 5_4_eco.odb (outside the chain to final, since its reroute lost what its repair gained) |
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, rotator, figures, scan flush, four-state) |
+| `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
 | `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
 | `signoff run signoff/kabru_me.toml --only lock,design,bench` | the bench on the RTL |
@@ -127,23 +124,22 @@ redone when the content of their inputs changes.
 What is not met stands in `signoff/pending`, one row each with its figure.
 Besides those rows:
 
-- The routed ECO now reroutes every net and its detailed route converges,
-  but on the fourth pass it left setup at -402.7 ps and 832 pins over 320 ps
-  of slew. Its repair worked on wire-load estimates for the nets it created
-  (EST-0027), and which cause cost the most is not separated.
-- The fourth pass's global-route hook passes `-max_iterations 800` to the
-  repair, with a comment saying that it bounds the hold rounds. It does not,
-  and the hold repair ended by itself. The hook no longer has it.
-- The four top mutants that survive are argued in runs/mutants.rst, not
-  caught by a test.
-- Flat timing's worst func path is a real wire, not a fault of the check.
-  On the third pass the scan input net into u_tile_3 was 525 um long,
-  264 um of it on M2, and took 600 ps with 1.8 ns of slew at the tile pin,
-  which made the tile's input buffer slow. Sign-off's slew check cannot see
-  it, because the tile's Liberty gives its inputs no slew limit, and the
-  tile's views still don't.
-- The fifth pass (60 um clock repeaters, the slew limit on every pin at
-  global route) is in the flow. Its global route meets setup (+0.46 ps)
-  and hold (+6.48 ps) on estimates with no overflow, and its detailed
-  route ended with 1 violation. It has not been through the final stage or
-  sign-off.
+- The routed ECO repairs on the extracted wires and then routes every net
+  again. On the fifth pass the reroute took its +14.6 ps of setup and
+  +5.6 ps of hold back to -54.7 ps and -20.4 ps, with 91 pins over 320 ps.
+  Routing only the changed nets again left the router with over a million
+  violations on the third pass, and that has not been tried since.
+- Top mutant 106 (the search control's second waiting entry) survives, and
+  `make internal-checks-mutants` fails on it, a listed miss. The twelve
+  bench runs never fill that entry, which the specification's block
+  schedule rules out; this is shown by simulation, not proved. The other
+  three survivors are caught by the checks bound inside the design
+  (runs/mutants.rst).
+- The internal checks cover the read-path gates and the macro enables. The
+  clock gates of the window writer, the queues, the reduction, the tiles
+  and the ring node are not checked in reset.
+- The tile's Liberty gives its inputs no slew limit, so sign-off's slew
+  check cannot see the tile pins. The flow sets the kit's 320 ps on every
+  pin at global route; after routing, the flow's own report still had 42
+  tile input pins over it on the fifth pass (worst 466 ps at
+  u_tile_3/scan_in[2]).
