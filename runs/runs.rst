@@ -316,3 +316,30 @@ without taps.
      - 0
      - deck clean; 1 routing marker (M2 spacing)
      - 6,272
+   * - top_closure, routed ECO on the fifth pass
+     - kabru_me
+     - ECO repair on extracted wires, then a full reroute, extracted
+     - -54.7
+     - -331
+     - -20.4
+     - 
+     - 0 (router)
+     - 
+   * - top_closure, flavour swap on the fifth pass
+     - kabru_me
+     - flavour swap on the routed database, extracted
+     - +0.8
+     - 0
+     - -12.0
+     - 
+     - 
+     - 
+   * - top_closure, flavour swap on the fifth pass
+     - kabru_me
+     - sign-off run (runs/excerpts/top_fifth_pass_vt.txt)
+     - +0.8 (sign-off)
+     - 0
+     - -12.4 (sign-off)
+     - 0
+     - deck clean; 1 routing marker (M2 spacing)
+     - 6,272

@@ -10,11 +10,11 @@ kabru_me,core_area_um2,158510
 kabru_me,die_area_um2,160380
 kabru_me,excepted_endpoints,1126
 kabru_me,exceptions,7
-kabru_me,hold_slack_ns,-0.026123
+kabru_me,hold_slack_ns,-0.012427
 kabru_me,max_delays_ns,11
 kabru_me,period_ns,1
-kabru_me,power_mw,201.717
-kabru_me,setup_slack_ns,-0.059931
+kabru_me,power_mw,201.733
+kabru_me,setup_slack_ns,0.000843
 kabru_me,synth_cells,29485
 kabru_me,timed_endpoints,31838
 kabru_me,wire_length_um,1.29233e+06

@@ -943,3 +943,74 @@ wires did not carry over. 91 pins rose above 320 ps, 65 of them inputs of
 logic cells, against 53 before. The ECO is not
 used, and ``make top-eco`` stays outside the chain to the final stage.
 
+Flavour swap on the fifth pass
+------------------------------
+
+The kit's three flavours of a cell (``_R``, ``_L``, ``_SL``) share one
+layout apart from the implant layers, so a swap between them needs no new
+wire and leaves the extracted parasitics valid. ``make top-vt`` extracts the
+routed database in one session and swaps in another: cells of failing
+setup paths go one flavour faster, cells of failing hold paths one slower,
+and a swap that lowers the design's worst slack or leaves too little on the
+other side is undone. Its result stands as 5_route.odb for the final stage.
+
+The first runs read -1,851 ps of setup after the swaps. One swap at a time
+by hand gave the expected figures (-59.9 ps to -47.7 ps for one buffer), and
+the loop gave them too once timing was updated before and after each swap.
+The script now does that, and refuses to write the database if either
+worst slack fell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (flow's figures, extracted)
+     - setup
+     - hold
+   * - routed fifth pass
+     - -59.9 ps, TNS -570 ps
+     - -25.6 ps, TNS -92.5 ps
+   * - 211 cells one flavour faster
+     - +0.8 ps, TNS 0
+     - -25.6 ps
+   * - 21 cells one flavour slower
+     - +0.8 ps
+     - -12.0 ps, TNS -27.0 ps
+
+The hold misses left are scan inputs of reduction and read registers and
+two search-control registers, eight endpoints in the flow's report, on
+paths with no cell left to slow down within the setup margin. The top's
+SLVT share rose from 0.68% to 1.00% (446 of 44,715 cells).
+
+The final stage and ``signoff run signoff/kabru_me.toml --record -j 8`` then
+ran on the swapped database, at commit 0f4fb69
+(runs/excerpts/top_fifth_pass_vt.txt). The verdict is SIGNOFF OPEN, with 25
+checks passing and every miss under a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off item
+     - fifth pass
+     - with the flavour swap
+   * - setup, func SS
+     - -59.9 ps, 27 endpoints
+     - +0.8 ps, met at every corner
+   * - hold, func FF
+     - -26.1 ps, 15 endpoints
+     - -12.4 ps, 11 endpoints, TNS -29 ps
+   * - hold, func TT and SS
+     - -16.8 ps (2) and -10.8 ps (2)
+     - met
+   * - port registers, clock-pin slew, data slew, routing marker
+     - as in the table above
+     - unchanged
+   * - power
+     - 201.7 mW
+     - 201.7 mW
+
+Flat timing (checks/flat_timing.tcl) reads setup 36 ps worse than sign-off
+at SS (-35.9 ps, a bank read register into u_tile_4's row window, where the
+tile's own netlist and wires replace its Liberty), hold -14.1 ps at FF and
+-13.1 ps at SS, and shift passes at every corner. The rotator check reads
+the same -35.9 ps, with a longest bank-to-tile net of 247.73 um.
+

@@ -8,30 +8,34 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine, fourth pass](runs/top_final.png)
+![routed engine, fifth pass](runs/top_final.png)
 
 The design is **not signed off**. The tile signs off: a full run of
 `signoff` on the routed tile gives SIGNOFF PASS with 27 checks, on the RTL
 of commit "Rotator: each tile's select decoder reads the row through copy
 buffers of its own" and the bench before it (runs/excerpts/tile_signoff.txt).
 
-The top's latest full sign-off run is on its fifth pass to GDS, built from
-that same RTL and the flow inputs of commit "Fifth pass routed: detailed
-route ended with 1 violation" and run at that commit
-(runs/excerpts/top_fifth_pass.txt). It passes function, coverage, mutants,
-structure, equivalence, DRC, LVS, the RTL comparison, levels, IR drop,
-power, parasitics and corners. Setup, hold, clock skew at the ports,
-clock-pin slew, data slew and one routing marker stay open, each with its
-figure in `signoff/pending`, and the verdict is SIGNOFF FAIL.
+The top's latest full sign-off run is on its fifth pass to GDS with the
+flavour swap, built from that same RTL and the flow inputs of commit
+"Flavour swap on the routed top, ahead of the final stage", and run at
+commit "Fifth pass signed off from its routing stage"
+(runs/excerpts/top_fifth_pass_vt.txt). The verdict is SIGNOFF OPEN: 25
+checks pass, among them function, coverage, mutants, structure,
+equivalence, DRC, LVS, the RTL comparison, levels, IR drop, power,
+parasitics and corners, and setup is met at every corner (+0.8 ps at SS).
+Hold at FF (-12.4 ps on 11 endpoints), clock skew at the ports, clock-pin
+slew, data slew and one routing marker stay open, each with its figure in
+`signoff/pending`.
 
-Against the fourth pass, setup improved from -373.3 ps to -59.9 ps and hold
-at FF from -42.5 ps on 335 endpoints to -26.1 ps on 15. The kit's 320 ps
-slew limit on every pin at global route took the long scan-input nets off
-the worst paths. With the 60 um clock repeaters, port registers off at SS
-fell from 20 to 13, while clock pins over 60 ps at TT rose from 7 to 15.
-The worst setup path now runs from a bank read register, whose clock
-arrives 454 ps after the far tile's clock pin, across the rotator column
-into u_tile_7. Detailed routing left one M2 spacing violation at a bank
+Against the fourth pass, the kit's 320 ps slew limit on every pin at global
+route took the long scan-input nets off the worst paths, and setup went from
+-373.3 ps to -59.9 ps on the routed fifth pass (run at commit "Fifth pass
+routed", runs/excerpts/top_fifth_pass.txt). The flavour swap on the routed
+database (`make top-vt`) then moved 211 cells on failing setup paths one
+flavour faster and 21 on failing hold paths one slower, within their
+footprints, so no wire changed. With the 60 um clock repeaters, port
+registers off at SS fell from 20 to 13, while clock pins over 60 ps at TT
+rose from 7 to 15. Detailed routing left one M2 spacing violation at a bank
 macro, which sign-off's routing check reports. The routed ECO
 (`make top-eco`), now repairing on the extracted wires, reached +14.6 ps
 and +5.6 ps before routing, but rerouting every net took it back to
@@ -40,7 +44,7 @@ runs/top_closure.rst has the record of each pass.
 
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC) were built from the tile's layout and
-the top's fifth pass. RTL is frozen at commit "Top: per-bank select copies,
+the top's fifth pass with the flavour swap. RTL is frozen at commit "Top: per-bank select copies,
 a reference-row register". Its one later change, the rotator's copy buffers,
 answers the rtl check's report on the third pass, and the rtl check passes
 on the fourth. Any further change needs a reason from a report, a review or
@@ -48,20 +52,20 @@ a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (fifth-pass sign-off run) |
+| block period | 64 cycles | 64 | bench workload run (sign-off run on the fifth pass with the flavour swap) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.7% branches | same run |
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20; tile 30 of 30 (its own modules) | same run; tile sign-off run (runs/mutants.rst) |
 | tile cells | about 24,000 | 26,805 after synthesis | tile sign-off run |
-| top own cells | about 20,000 | 29,485 after synthesis | fifth-pass sign-off run |
+| top own cells | about 20,000 | 29,485 after synthesis | sign-off run on the fifth pass with the flavour swap |
 | tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
 | tile setup at SS, hold at FF | 0 ps or better | +5.2 ps, +7.9 ps | tile sign-off run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
 | tile power, workload bracket | reported | 10.22 mW | tile sign-off run |
 | top placed WNS (slow corner, ideal clocks) | about -50 ps or better | -19.7 ps | second pass, 3_detailed_place report |
-| top setup at SS | 0 ps or better | -59.9 ps, 27 endpoints, TNS -0.52 ns (bank read registers into the far tiles) | fifth-pass sign-off run |
-| top hold at FF and TT | 0 ps or better | -26.1 ps, 15 endpoints (scan inputs); -16.8 ps at TT, 2 endpoints | same run |
+| top setup at SS | 0 ps or better | +0.8 ps (met at every corner) | sign-off run on the fifth pass with the flavour swap |
+| top hold at FF and TT | 0 ps or better | -12.4 ps at FF, 11 endpoints (scan inputs of reduction registers); met at TT and SS | same run |
 | top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 13 of 518 port registers off at SS, 2 at TT, 2 at FF (worst 89.3 ps); 15 of 4,307 pins over (worst 81.4 ps) | same run |
 | top data slew | 320 ps at SS | 7 pins over, worst 383 ps (13 at FF) | same run |
 | top IR drop | 2% | VDD 1.62%, VSS 0.98% | same run |
@@ -69,12 +73,12 @@ a failing test, and coverage runs in CI.
 | top routing | no marker | 1 marker (M2 spacing at a bank macro) | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
 | top power, workload bracket | reported | 201.7 mW (tiles at 10.22 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.6% standard-cell utilization | checks/design_figures.tcl on the fifth pass |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.6% standard-cell utilization | checks/design_figures.tcl on the fifth pass with the flavour swap |
 | top clock insertion (clk, SS) | balanced | 527 to 846 ps | same script |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 0.68% (306 of 44,715) | same script |
-| flat timing across the hierarchy | 0 ps or better | func: setup -88.1 ps at SS (a bank read register into u_tile_7's row window), hold -26.1 ps at FF (scan input in the reduction); shift: passes at every corner | checks/flat_timing.tcl on the fifth pass |
-| rotator | reported | worst setup -88.1 ps, longest bank-to-tile net 247.73 um | checks/rotator.tcl on the fifth pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fifth pass |
+| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 1.00% (446 of 44,715) | same script |
+| flat timing across the hierarchy | 0 ps or better | func: setup -35.9 ps at SS (a bank read register into u_tile_4's row window), hold -14.1 ps at FF (u_tile_2's best cost into the reduction) and -13.1 ps at SS; shift: passes at every corner | checks/flat_timing.tcl on the fifth pass with the flavour swap |
+| rotator | reported | worst setup -35.9 ps, longest bank-to-tile net 247.73 um | checks/rotator.tcl on the fifth pass with the flavour swap |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fifth pass with the flavour swap |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
