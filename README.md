@@ -44,11 +44,11 @@ runs/top_closure.rst has the record of each pass.
 
 The hand-off views of both levels (`make handoff`: GDS, LEF, Liberty at
 three corners, netlist, SPEF and SDC) were built from the tile's layout and
-the top's fifth pass with the flavour swap. RTL is frozen at commit "Top: per-bank select copies,
-a reference-row register". Its one later change, the rotator's copy buffers,
-answers the rtl check's report on the third pass, and the rtl check passes
-on the fourth. Any further change needs a reason from a report, a review or
-a failing test, and coverage runs in CI.
+the top's fifth pass with the flavour swap. RTL is frozen at commit "Top:
+per-bank select copies, a reference-row register". Its one later change,
+the rotator's copy buffers, answers the rtl check's report on the third
+pass, and the rtl check passes on the fourth. Any further change needs a
+reason from a report, a review or a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -147,3 +147,9 @@ Besides those rows:
   pin at global route; after routing, the flow's own report still had 42
   tile input pins over it on the fifth pass (worst 466 ps at
   u_tile_3/scan_in[2]).
+- The flavour swap brackets every swap with a full timing update. Without
+  it the timer read -1,851 ps of setup after the swaps and kept that when
+  they were undone, and the cause inside the timer was not found. A
+  separate session that listed the remaining hold paths' points on the
+  swapped database crashed in the timer (signal 11 in `Path::vertex`), so
+  the eleven hold endpoints were not traced one by one.
