@@ -1014,3 +1014,19 @@ tile's own netlist and wires replace its Liberty), hold -14.1 ps at FF and
 -13.1 ps at SS, and shift passes at every corner. The rotator check reads
 the same -35.9 ps, with a longest bank-to-tile net of 247.73 um.
 
+Probe: routing one net again
+----------------------------
+
+To see whether the routing marker can be mended without routing every net
+again, one session read the swapped database, destroyed the wire of the
+marked net (``g_set[1].g_bank[3].u_bank.ram_data[200]``), removed the
+fillers and ran ``detailed_route`` on 6 threads, with every net's global
+guides still in the database (49,342 nets). The router's first round kept
+the other nets' wires: it stood at 3 violations at 90%, against 26,925 at
+the end of a full route's first round. After 18 minutes it stopped on
+DRT-1231, scan-enable pins of two untouched registers without an access
+point (``u_rotator.g_tile[3].tile_select[5]`` and
+``u_read_path.g_bank[4].segment_q[150]``). The probe ran outside the flow
+and wrote nothing. Destroying those nets' wires as well, as the sign-off
+tool's closing notes describe for DRT-1231, has not been tried.
+

@@ -153,3 +153,8 @@ Besides those rows:
   separate session that listed the remaining hold paths' points on the
   swapped database crashed in the timer (signal 11 in `Path::vertex`), so
   the eleven hold endpoints were not traced one by one.
+- A probe that routed only the marked net again kept every other wire and
+  reached 3 violations at 90% of the first round, then stopped on DRT-1231
+  at two untouched scan-enable pins (runs/top_closure.rst). A partial
+  reroute for the marker and the hold buffers is therefore not yet in the
+  flow.
