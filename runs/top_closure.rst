@@ -1026,7 +1026,13 @@ the other nets' wires: it stood at 3 violations at 90%, against 26,925 at
 the end of a full route's first round. After 18 minutes it stopped on
 DRT-1231, scan-enable pins of two untouched registers without an access
 point (``u_rotator.g_tile[3].tile_select[5]`` and
-``u_read_path.g_bank[4].segment_q[150]``). The probe ran outside the flow
-and wrote nothing. Destroying those nets' wires as well, as the sign-off
-tool's closing notes describe for DRT-1231, has not been tried.
+``u_read_path.g_bank[4].segment_q[150]``). A second probe also destroyed the
+wires of the two scan-enable nets on those pins (25 and 39 pins), as the
+sign-off tool's closing notes describe for DRT-1231. The router then went
+73, 5 and 1 violations in its first three rounds and ended after 25 minutes
+on 12 threads with the same one marker: M2 spacing between the bank macro
+``g_set[1].g_bank[3].u_bank.u_ram`` and its own read-data net at
+(228.01, 148.99). Rerouting the net does not clear it, so the marker comes
+from the access to that macro pin. Both probes ran outside the flow, and
+their databases were not used.
 

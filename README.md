@@ -153,8 +153,9 @@ Besides those rows:
   separate session that listed the remaining hold paths' points on the
   swapped database crashed in the timer (signal 11 in `Path::vertex`), so
   the eleven hold endpoints were not traced one by one.
-- A probe that routed only the marked net again kept every other wire and
-  reached 3 violations at 90% of the first round, then stopped on DRT-1231
-  at two untouched scan-enable pins (runs/top_closure.rst). A partial
-  reroute for the marker and the hold buffers is therefore not yet in the
+- Routing only a few nets again works on the routed top: with the marked
+  net and two scan-enable nets destroyed, the router kept every other wire
+  and converged in 25 minutes (runs/top_closure.rst). It left the same one
+  marker, which comes from the access to that bank macro's pin, so the
+  marker is not fixed. A partial reroute for hold buffers is not yet in the
   flow.
