@@ -82,3 +82,8 @@ max = 80
 [[goal]]
 figure = "bench_vector_latency_spread"
 max = 0
+
+# OUTLINE AT RTL FREEZE, 600 x 267.3 UM
+[[goal]]
+figure = "die_area_um2"
+max = 160380

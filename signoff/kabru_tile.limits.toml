@@ -23,3 +23,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE AT RTL FREEZE, 113.4 x 56.7 UM AT 58%
+[[goal]]
+figure = "die_area_um2"
+max = 6430
