@@ -26,11 +26,13 @@ reason = "scan flops are swapped and stitched by the flow after synthesis"
 
 # PORT BUDGETS
 # The rotator's inputs arrive by 60% of the period, and the results leave
-# flops with half the period left for the wires to the reduction.
+# flops with half the period left for the wires to the reduction. Inputs
+# change no earlier than a spine flop's clock-to-output time, 30 ps after the
+# tile's mean clock arrival.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
@@ -39,7 +41,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 6.0]
+input_ns = [0.03, 6.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

@@ -33,15 +33,24 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# The kit's cells state 320 ps. Set on the design, the limit also binds the
+# ports, which the tile's view otherwise leaves without one.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 # Inputs arrive by 60% of the period from the spine's flops, and outputs
-# leave with half the period left for the path to the reduction.
+# leave with half the period left for the path to the reduction. The spine
+# clocks the flops that feed the tile no earlier than the tile's own mean
+# arrival, so an input changes at least one clock-to-output time (30 ps at
+# FF) after it. With a minimum of 0 the fifth pass put 1,779 hold buffers on
+# the tile's inputs, 130 ps of them on the worst rotator path at SS.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 
 set_input_delay {*}$outside -max [expr {0.6 * $period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -min 30 $inputs
 set_output_delay {*}$outside -max [expr {0.5 * $period}] [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 

@@ -31,8 +31,38 @@ proc index_in {inst word} {
   return $index
 }
 
+# VERTICAL TRACKS
+# A macro blocks M1 to M4 over its whole outline. Where its edge fell 30 nm
+# inside the last free M1/M3 track, as at bank g_set[1].g_bank[3] in the fifth
+# pass, the router used that track and the M2 enclosure of its via stood 16 nm
+# from the macro, one spacing marker that rerouting did not clear. Every
+# macro's west edge therefore sits 3 nm east of a vertical track, which leaves
+# that track blocked and the next one 39 nm out. The east edges then lie 11,
+# 17 and 33 nm short of the next track for the banks, the other SRAMs and the
+# tile, each either blocked or clear of a via's enclosure.
+set tech [[ord::get_db] getTech]
+set track_x {}
+foreach layer {M1 M3} {
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  if {$grid eq "NULL"} {
+    error "no $layer track grid before macro placement"
+  }
+  set positions [$grid getGridX]
+  lappend track_x [list [lindex $positions 0] [expr {[lindex $positions 1] - [lindex $positions 0]}]]
+}
+if {[lindex $track_x 0] ne [lindex $track_x 1]} {
+  error "M1 and M3 tracks differ: $track_x"
+}
+lassign [lindex $track_x 0] ::track_origin ::track_pitch
+
+proc on_track {x} {
+  set dbu [ord::microns_to_dbu $x]
+  set steps [expr {round(double($dbu - $::track_origin - 3) / $::track_pitch)}]
+  return [ord::dbu_to_microns [expr {$::track_origin + 3 + $steps * $::track_pitch}]]
+}
+
 proc place {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  place_macro -macro_name [$inst getName] -location [list [on_track $x] $y] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -54,9 +84,27 @@ if {$row_left < $core_left} {
   error "four tiles with 12 um channels need [expr {4 * $tile_width + 3 * $tile_gap}] um of core width"
 }
 
+# place_macro puts the tile's M5 pins on the 48 nm M5 tracks, so a tile's
+# x must also be a multiple of 48 nm. The row starts where both grids agree,
+# and the step is rounded down to their 144 nm common pitch, which keeps the
+# channels under 12 um (the fifth pass had 12.024 um).
+set pin_pitch 48
+set divisor $pin_pitch
+set rest $::track_pitch
+while {$rest} {
+  lassign [list $rest [expr {$divisor % $rest}]] divisor rest
+}
+set common_pitch [expr {$pin_pitch * $::track_pitch / $divisor}]
+set start [ord::microns_to_dbu $row_left]
+while {[ord::microns_to_dbu [on_track [ord::dbu_to_microns $start]]] != $start || $start % $pin_pitch} {
+  incr start
+}
+set row_left [ord::dbu_to_microns $start]
+set tile_step [ord::dbu_to_microns [expr {int([ord::microns_to_dbu [expr {$tile_width + $tile_gap}]] / $common_pitch) * $common_pitch}]]
+
 foreach tile [macros_of kabru_tile 8] {
   set t [index_in $tile tile]
-  set x [expr {$row_left + ($t % 4) * ($tile_width + $tile_gap)}]
+  set x [expr {$row_left + ($t % 4) * $tile_step}]
   if {$t < 4} {
     place $tile $x $core_bottom R0
   } else {
@@ -139,6 +187,14 @@ foreach field [macros_of fakeram_256x64 2] {
     place $field $field_left [expr {$spine_middle + $bank_row_gap / 2}] R0
   } else {
     place $field $field_left [expr {$spine_middle - $bank_row_gap / 2 - $field_height}] R0
+  }
+}
+
+# place_macro snaps a macro to its pin layer's tracks, which must not have
+# moved any west edge off its place beside a vertical track.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && ([[$inst getBBox] xMin] - $::track_origin - 3) % $::track_pitch} {
+    error "[$inst getName] has its west edge at [microns [[$inst getBBox] xMin]] um, off the track grid"
   }
 }
 

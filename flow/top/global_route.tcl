@@ -33,11 +33,3 @@ set_global_routing_layer_adjustment M6 0.15
 # to the read-path gates, and hold repair then stood at -113 ps on the read
 # registers. From M5 up the loss was 729 ps, 28 ps on that trunk.
 set_routing_layers -clock M5-M7
-
-# TILE INPUT SLEW
-# The tile's Liberty gives its inputs no slew limit, so repair left long
-# nets into them alone. On the fourth pass a scan input's net reached
-# u_tile_7 with over 1 ns of slew, and sign-off's worst setup (-373 ps) and
-# flat timing's both ran through such nets. The kit's 320 ps is set on the
-# whole design before repair.
-set_max_transition 320 [current_design]

@@ -41,6 +41,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# The kit's cells state 320 ps, but the tile's view states no limit on its
+# inputs. Set on the design, the limit reaches every pin, the tile's too.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
