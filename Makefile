@@ -129,7 +129,7 @@ top-route-picture: top-final
 # The abstract and each corner's Liberty are written in sessions of their own,
 # so that no view takes another corner's delays.
 TILE_VIEWS := $(BUILD)/kabru_tile/views
-tile_views_inputs := flow/common/views.tcl flow/common/abstract.tcl
+tile_views_inputs := flow/common/views.tcl flow/common/view_arcs.tcl flow/common/abstract.tcl
 tile_orfs = $(call orfs,kabru_tile,tile) 'DONT_USE_CELLS=$(DONT_USE)'
 tile_view = $(tile_orfs) run VIEWS_DIR=$(TILE_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/common/$(1).tcl \
   RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2))
@@ -243,6 +243,17 @@ top-rotator: top-final tile-final
 	$(call top_check,rotator_nets)
 	$(call top_check,rotator) OPENROAD_EXE=$(STA)
 
+# The tile's views against flat timing, path by path, at both corners. The
+# flat session picks the paths and the hierarchical one compares.
+.PHONY: top-view-correlation
+
+top-view-correlation: top-final tile-views
+	@status=0; for corner in slow fast; do \
+	  $(call top_check,view_correlation,flat_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=flat FLAT_CORNER=$$corner && \
+	  $(call top_check,view_correlation,hier_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=hier FLAT_CORNER=$$corner \
+	    TILE_VIEWS_DIR=$(TILE_VIEWS) || status=1; \
+	done; exit $$status
+
 tile-figures: tile-final
 	$(call figures,kabru_tile,tile,slow)
 	$(call figures,kabru_tile,tile,fast)
@@ -277,7 +288,7 @@ internal-checks-mutants:
 # Every project check, each run to its end so that one failure hides no other.
 checks:
 	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures \
-	    top-flat-timing top-rotator top-scan-flush; do \
+	    top-flat-timing top-view-correlation top-rotator top-scan-flush; do \
 	  $(MAKE) --no-print-directory $$check || { echo "check $$check failed"; status=1; }; \
 	done; exit $$status
 

@@ -20,7 +20,7 @@ if {[info exists ::env(VIEW_DATABASE)]} {
   read_db $::env(VIEW_DATABASE)
 } else {
   read_db $::env(RESULTS_DIR)/6_final.odb
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set parasitics $::env(RESULTS_DIR)/6_final.spef
 }
 
 # CONSTRAINTS
@@ -33,6 +33,15 @@ proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
 
+# write_timing_model adds a port's load to the pin's capacitance, so the
+# SDC's 5 fF would load every driver of an input at the level above twice.
+# A load set after the SPEF is timed wrongly, the smaller ones as the SDC's
+# 5 fF, until the SPEF is read again, so the SPEF is read last.
+set_load 0 [all_inputs]
+if {[info exists parasitics]} {
+  read_spef $parasitics
+}
+
 # CLOCK INSERTION
 report_clock_latency -clock clk
 
@@ -41,3 +50,8 @@ file mkdir $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(VIEWS_DIR)/${design}_$corner.lib
+
+# The engine's inputs belong to two clocks, and keep the arcs as written.
+if {[llength [all_clocks]] == 1} {
+  source [file join [file dirname [info script]] view_arcs.tcl]
+}
