@@ -6,6 +6,52 @@ proc fail {message} {
 source [file join [file dirname [info script]] flat_design.tcl]
 set run flat_${mode}_$corner
 
+# CLOCK PINS
+# Every register, SRAM and clock gate must see a rising edge of clk or
+# ring_clk at its clock pin. Without one, the paths into it are not timed and
+# the slack would pass.
+set clock_pins {top {} tiles {} SRAMs {} "clock gates" {}}
+foreach cell [lsort -unique $clock_gate_cells] {
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name == $cell" *] {
+    dict lappend clock_pins "clock gates" [get_pins [get_full_name $gate]/CLK]
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {$reference in $clock_gate_cells} {
+    continue
+  } elseif {$reference in $macro_cells} {
+    dict lappend clock_pins SRAMs $pin
+  } elseif {[string match u_tile_*/* [get_full_name $pin]]} {
+    dict lappend clock_pins tiles $pin
+  } else {
+    dict lappend clock_pins top $pin
+  }
+}
+
+set counts {}
+set unclocked {}
+dict for {group pins} $clock_pins {
+  if {![llength $pins]} {
+    fail "no clock pins among the $group"
+  }
+  set clocked 0
+  foreach pin $pins {
+    set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+    if {[get_property $pin arrival_max_rise] > -1e20 && [get_property $pin arrival_min_rise] < 1e20
+        && ("clk" in $clocks || "ring_clk" in $clocks)} {
+      incr clocked
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  lappend counts "$group $clocked of [llength $pins]"
+}
+puts "clock pins with a rising clk or ring_clk arrival: [join $counts {, }]"
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] clock pins without a rising clk or ring_clk arrival, first [lindex $unclocked 0]"
+}
+
 # ANNOTATION
 # Drivers whose net has no load, such as the clock tree's dummy loads, the
 # unread window bits and the SRAM outputs that nothing reads, are left out.

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Generate the testbench cases of Kabru-ME from the reference model."""
+"""Generate the testbench cases of Kabru-ME from the reference model, or a bad input for the flat timing check."""
 
 import argparse
 import dataclasses
 import pathlib
 import random
+import re
 import sys
 
 CASES_ROOT = pathlib.Path(__file__).resolve().parent
@@ -592,11 +593,66 @@ def generate_case(name, folder):
     return summary
 
 
+# CHECK INPUTS
+FLAT_TILE_REFERENCE = """\
+create_clock -name clk -period 1000 [get_ports clk]
+set_propagated_clock [all_clocks]
+
+# A port delay that counts from a flop inside a tile, which the flat timing
+# check must refuse.
+set tile_clock_pins [lsearch -all -inline -glob [lmap pin [all_registers -clock_pins] {get_full_name $pin}] u_tile_0/*]
+set_input_delay 0 -clock clk -reference_pin [get_pins [lindex $tile_clock_pins 0]] [get_ports {win_tdata[10]}]
+"""
+
+
+def spef_without_net(spef, net, copy):
+    """Copy a SPEF without one net's parasitics and return the number of nets left out."""
+    # the net's index in the name map, or its own name where the map has none
+    wanted = {net}
+    with open(spef) as source:
+        for line in source:
+            if line.startswith("*D_NET"):
+                break
+            match = re.match(r"^(\*\d+) (\S+)$", line)
+            if match and match.group(2).replace("\\", "") == net:
+                wanted.add(match.group(1))
+
+    dropped = 0
+    skipping = False
+    with open(spef) as source, open(copy, "w") as output:
+        for line in source:
+            if line.startswith("*D_NET"):
+                skipping = line.split()[1].replace("\\", "") in wanted
+                dropped += skipping
+            if not skipping:
+                output.write(line)
+            elif line.startswith("*END"):
+                skipping = False
+    return dropped
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=pathlib.Path, default=CASES_ROOT, help="folder that receives one folder per case")
+    parser.add_argument("--flat-tile-reference", type=pathlib.Path, metavar="SDC",
+                        help="write instead an SDC whose port delay counts from a tile flop")
+    parser.add_argument("--spef-without-net", nargs=3, metavar=("SPEF", "NET", "COPY"),
+                        help="write instead a copy of SPEF without the parasitics of NET")
     parser.add_argument("cases", nargs="*", metavar="CASE", help=f"cases to generate, all by default ({', '.join(CASES)})")
     arguments = parser.parse_args()
+
+    if arguments.flat_tile_reference:
+        arguments.flat_tile_reference.write_text(FLAT_TILE_REFERENCE)
+        print(f"port delay counted from a tile flop: {arguments.flat_tile_reference}")
+        return
+    if arguments.spef_without_net:
+        spef, net, copy = arguments.spef_without_net
+        dropped = spef_without_net(spef, net, copy)
+        if dropped != 1:
+            sys.exit(f"{net}: {dropped} nets left out, not 1")
+        print(f"{net}: left out of {copy}")
+        return
+
     unknown = [name for name in arguments.cases if name not in CASES]
     if unknown:
         parser.error(f"unknown case {', '.join(unknown)}")
