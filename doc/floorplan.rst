@@ -86,27 +86,21 @@ Clocking
 ``clk`` enters at the middle of the south edge, in the channel between the
 second and third tiles of the south row, and ``ring_clk`` beside it. The
 tiles are timed by their Liberty views, which state their clock insertion
-(about 265 ps at the slow corner and 160 ps at the fast one). The top's tree
-must reach the read registers and the tiles' clock pins with a skew small
-against the rotator's hold margin, so that the 1,600 rotator and reference
-inputs of the tiles meet hold without a buffer each. The SRAMs' clock pins
-get their own branch against their 50 ps hold time.
+(211.7 ps midway at the slow corner and 140.5 ps at the fast one, below).
+The top's tree must reach the read registers and the tiles' clock pins with
+a skew small against the rotator's hold margin, so that the 1,600 rotator
+and reference inputs of the tiles meet hold without a buffer each. The tile
+is built on the budget that its inputs change no earlier than 30 ps after
+its own mean clock arrival. With 0 ps the fifth pass put 1,779 hold buffers
+in the tile, 130 ps of them on the worst rotator path at SS. Hold across the
+boundary is then the top's to meet, against the tile's views. The SRAMs'
+clock pins get their own branch against their 50 ps hold time.
 
-The tree builder is given the registers and clock gates alone. The tiles' and
-SRAMs' clock pins are taken off the clock net before it runs and joined to
-the register tree afterwards, each at the tree buffer nearest to it whose
-arrival meets its target. A tile's target is the mean arrival at the top's
-ungated registers less the mean of the earliest and latest register arrival
-that its slow view states (about 212 ps), so that its registers see the edge
-with the top's. An SRAM's target is 50 ps ahead of that mean, which covers
-its 55 ps input hold with few buffers and lets its read data leave sooner.
-
-The builder still puts the clock gates on a macro tree of their own and
-delays them to the registers' arrival, so the registers behind a gate come
-the gate's branch latency later than the free ones, up to 300 ps in the
-first pass. We expect to fix this by building the gated branches from the
-gates down, with the gates placed next to their registers and their enables
-registered close to them.
+The tree is drawn from the floorplan rather than left to the tree builder
+(Clock tree, below). Earlier passes gave the builder the registers and clock
+gates alone and hung the tiles and SRAMs after it, which left the gated
+branches up to 300 ps behind the free registers and the read registers
+249 ps behind the tile clock pins at SS.
 
 The window writer's registers, the write data register aside, are held in a
 region west of the first bank column during global placement only. The
@@ -122,3 +116,177 @@ is shared as 1% inside a tile and 2% at the top, taking 2 mW per window bank
 and 1 mW per other SRAM. The tile's own drop is taken with feed points on its
 M6 straps 32.4 um apart, close to the 30 um pitch at which the chip's grid
 feeds the macro's M9 straps.
+
+Clock tree
+----------
+
+The top's clock tree is laid out by ``flow/top/clock_tree.tcl`` before the
+tree builder runs. It finds every sink of ``clk`` by query (the tiles' and
+SRAMs' clock pins, the clock gates and the free registers), takes them off the
+port's net and builds the trunk from the floorplan: the tile rows, the bank
+columns and the clock pin.
+
+- A BUFx16f at the clock pin drives the trunk up the middle channel to a hub
+  in the south tile-bus channel, through the rotator column to a hub at the
+  die's centre and on to a hub in the north channel. The channel hubs stand
+  one repeater from the centre, and each branches west and east to a hub
+  between two tiles.
+- Each tile's clock pin has a chain of its own from its channel's hub, so
+  that the tiles, which need the edge earliest, pass no register hub.
+- The window writer west of the first bank column, and the south and north
+  halves of the queues east of the last one, each get a hub, reached along
+  the channels from the hub of the H that gives the shortest path from the
+  clock pin.
+- Trunk repeaters are BUFx16f in SLVT, at most 50 um apart, so that the
+  long-wire repair after the tree (60 um) leaves the trunk alone even after
+  legalisation has moved them. In the run below it added one buffer, on the
+  window writer's arm.
+
+Every other sink hangs from its nearest hub. The free registers of a hub get a
+BUFx12f tap at their centroid, each clock gate (an ICGx3, placed at the
+centroid of its registers) hangs on directly, and each SRAM gets a BUFx4f
+beside its clock pin. A hub of the H keeps these on a local buffer, so that
+the trunk itself drives little. The tree builder is then given the tap nets,
+the gated nets, and ``ring_clk`` with its gated nets (``-clk_nets``), and
+builds each of them on its own, from the gate down for a gated net.
+
+After the tree, ``flow/top/post_cts.tcl`` measures each branch at the slow
+corner: the delay from its root (tap, gate, SRAM feed or tile pin) to the
+mean arrival at its sinks. Each branch is then padded with BUFx2 ahead of
+its root until it arrives at its target. Branches on one net first share a
+chain for the delay that all of them need. The targets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - target arrival
+   * - registers, free or gated
+     - the latest branch's arrival
+   * - SRAM clock pins
+     - 50 ps earlier, for their input hold
+   * - tile clock pins
+     - earlier by the tile's own insertion
+
+A port register still more than 20 ps from the mean then joins a buffer of
+its own branch within 20 um, at most three to a buffer, before the
+constraints are read again and setup and hold are repaired.
+
+Tile clock pins
+~~~~~~~~~~~~~~~
+
+The rotator launches at a read register, with the clock at ``A_r``, and
+captures one cycle later at a tile's input flop. The flop sees the edge at
+``A_t + L``, where ``A_t`` is the arrival at the tile's clock pin and ``L``
+the tile's own insertion. The tile's views state ``L`` as its earliest and
+latest flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest flop (ps)
+     - latest flop (ps)
+     - L, midway (ps)
+   * - SS
+     - 189.8
+     - 233.6
+     - 211.7
+   * - TT
+     - 145.5
+     - 186.4
+     - 166.0
+   * - FF
+     - 120.5
+     - 160.4
+     - 140.5
+
+The skew ``s = A_t + L - A_r`` adds to the rotator's setup and takes from its
+hold. The tiles' outputs launch at ``A_t + L`` and are captured in the
+reduction at the top registers' arrival, so the same skew takes from their
+setup and adds to their hold. The read registers sit at the top registers'
+arrival, so one skew serves both.
+
+The present tree left the read registers 248.8 ps behind the tile clock pins
+on average at SS (``s`` = -37 ps), with pairs from 173 to 339 ps. After its
+repair the rotator had +4.7 ps of setup and the tile outputs +13.4 ps, both
+at SS, and at FF the rotator had +89 ps of hold and the tile outputs
++14.1 ps. The rotator's setup was the worst path after routing (-59.9 ps in
+the fifth pass). A later tile clock would help it further, but the tile
+outputs' setup into the reduction has no more room to give, and at FF the
+tile outputs' hold would gain while the rotator's hold, with 89 ps, would
+lose. We therefore set ``s = 0`` at SS: each tile's clock pin arrives ``L``
+(211.7 ps) before the registers' target, and the script reads ``L`` from
+the tile's slow view.
+
+Results on the fifth pass's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree step was run on a copy of the fifth pass's placed database, once
+with the stock tree and its repairs and once with this tree, and each result
+was timed at SS, TT and FF in a session of its own with placement
+parasitics. Both runs used the tile's views of the fifth pass. The stock
+run read the constraints as committed, and this tree's run also had the
+design-wide 320 ps slew limit that they now set. Offsets are from the mean
+arrival at the top registers, midway between early and late, as sign-off
+counts them. Clock buffers are those reached from ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - stock tree
+     - this tree
+   * - clock insertion at SS, min to max (mean)
+     - 557 to 729 ps (657)
+     - 424 to 557 ps (506)
+   * - port registers over 50 ps at SS, TT, FF (worst)
+     - 1, 1, 0 (69.7 ps)
+     - 0, 0, 0 (34.4 ps)
+   * - gated branches' mean offset at SS
+     - -34.8 to +52.7 ps
+     - -14.8 to +21.5 ps
+   * - read registers behind the tile clock pins at SS, mean (range)
+     - 248.8 ps (173 to 339)
+     - 213.3 ps (155 to 253)
+   * - the same at TT and FF
+     - 185.1 and 149.1 ps
+     - 152.2 and 115.4 ps
+   * - SRAM clock pins at SS
+     - 599 to 702 ps
+     - 446 to 465 ps
+   * - register clock pins over 60 ps of slew at TT (worst)
+     - 23 (75.5 ps)
+     - 4 (64.9 ps)
+   * - clock buffers (of which delay pads)
+     - 800
+     - 1,061 (352)
+   * - rotator setup at SS, hold at FF
+     - +4.7 ps, +89.0 ps
+     - +88.3 ps, +100.3 ps
+   * - tile outputs' setup at SS, hold at FF
+     - +13.4 ps, +14.1 ps
+     - +5.3 ps, +38.5 ps
+   * - setup and hold after repair (flow, slow and fast)
+     - -0.00 ps, +0.63 ps
+     - +2.02 ps, +9.95 ps
+   * - hold buffers
+     - 3,254
+     - 1,853
+   * - worst setup at SS, worst hold at SS, TT, FF (one corner a session)
+     - -0.0 ps; +27.7, +17.1, +0.6 ps
+     - +2.0 ps; +15.2, +11.2, +8.7 ps
+   * - tree step's run time (3 threads)
+     - 6 min 54 s
+     - 5 min 37 s
+
+At TT and FF the read registers stand 14 and 25 ps earlier against the
+tiles than zero skew would put them, because the tiles' own trees scale less
+between corners than the top's tree from the tile pins to the read
+registers. The rotator keeps 100 ps of hold at FF.
+
+The four registers still over 60 ps at TT are read registers of bank 7, at
+the far end of a leaf buffer's wire, and are not mended yet. The delay pads
+are BUFx2, so the tree has a third more buffers than the stock one, but a
+quarter fewer of the large BUFx24. Routing, and the clock wires' delay after
+it, were not checked.

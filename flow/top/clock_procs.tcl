@@ -1,5 +1,5 @@
-# Clock tree helpers shared by the tree step (post_cts.tcl) and the routed
-# ECO (eco.tcl).
+# Clock tree helpers shared by the tree steps (clock_tree.tcl, post_cts.tcl)
+# and the routed ECO (eco.tcl).
 
 # A pin's clock latency at the slow corner, in ps, as sign-off measures it for
 # the port budgets: midway between the early and the late arrival, each with
@@ -182,4 +182,78 @@ proc nearest {iterm candidates target} {
     }
   }
   return $best
+}
+
+# A clock buffer at a point, driven from a net, driving a net of its own.
+proc clock_buffer {name master point input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [ord::microns_to_dbu [lindex $point 0]] [ord::microns_to_dbu [lindex $point 1]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# The register and macro clock pins below a net, through buffers and clock
+# gates.
+proc clock_sinks_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set output [[$inst findITerm GCLK] getNet]
+      } else {
+        if {[$master isBlock] || [is_register [$master getName]]} {
+          lappend found $iterm
+        }
+        continue
+      }
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival [pin_name $iterm]]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# The tile's own clock insertion at the slow corner, midway between the
+# earliest and the latest flop, as its Liberty view states it.
+proc tile_insertion {} {
+  foreach path $::env(ADDITIONAL_LIBS) {
+    if {[string match *kabru_tile_slow.lib $path]} {
+      set text [read [set file [open $path]]]
+      close $file
+      set pattern {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}
+      set values {}
+      foreach {all side value} [regexp -all -inline $pattern $text] {
+        lappend values $value
+      }
+      if {[llength $values] != 2} {
+        error "no clock tree path arcs in $path"
+      }
+      return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+    }
+  }
+  error "no kabru_tile_slow.lib in ADDITIONAL_LIBS"
 }

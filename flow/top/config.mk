@@ -80,14 +80,15 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # CLOCK TREE
-# The tree builder places the tiles, the SRAMs and the clock gates on its macro
-# tree and balances it against the register tree. Its clusters hold 16 sinks
-# within 25 um. After it, post_cts.tcl moves leaf buffers to their registers
-# and brings the port registers to the mean clock arrival, then reads the
-# constraints again, so that port budgets follow the tree, and repairs setup
-# and hold. Earlier passes took the macros off the tree and hung them after
-# it; their gate-enable misses came from the scan bypass of the reset, which
-# the flow now times at the shift period (runs/top_closure.rst).
+# clock_tree.tcl builds the trunk from the clock pin to hubs at the centre,
+# in both tile-bus channels, towards the tiles and at both edges, with a chain
+# to each tile's clock pin, and hangs every other sink from its nearest hub.
+# The tree builder then builds the nets below the hubs and below each clock
+# gate (its clusters hold 16 sinks within 25 um), and post_cts.tcl pads each
+# branch to its target arrival, brings the port registers to the mean, reads
+# the constraints again, so that port budgets follow the tree, and repairs
+# setup and hold.
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
