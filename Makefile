@@ -74,27 +74,18 @@ endef
 
 tile_floorplan_inputs := flow/common/scan_swap.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
-top_eco_inputs := flow/top/eco.tcl flow/top/clock_procs.tcl
 top_vt_inputs := flow/top/extract.tcl flow/top/vt_swap.tcl
+top_eco_inputs := flow/top/eco.tcl
 tile_before_final := route
-top_before_final := vt
+top_before_final := eco
 
 $(eval $(call level,tile,kabru_tile,tile))
 $(eval $(call level,top,kabru_me,top))
 
-# ROUTED ECO
-# The top's ECO on the routed database writes 5_4_eco.odb beside it. It is
-# outside the chain to the final stage, because on the fourth pass its routed
-# result was far worse than its input (runs/top_closure.rst).
-.PHONY: top-eco
-
-top-eco: top-route
-	$(call stage,kabru_me,top,eco,route,route,$(top_eco_inputs),run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco,$(DONT_USE))
-
 # FLAVOUR SWAP
 # On the routed top, cells of failing paths change flavour within their
-# footprint, which needs no new wire, and the result stands as 5_route.odb
-# for the final stage.
+# footprint, which needs no new wire. The result, 5_4_vt.odb, goes to the
+# routed ECO.
 .PHONY: top-vt
 
 top-vt: top-route
@@ -105,6 +96,27 @@ top-vt: top-route
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
 	  $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/vt_swap.tcl RUN_LOG_NAME_STEM=5_4_vt_swap && \
 	  mv $(BUILD)/kabru_me/stamps/vt.new $(BUILD)/kabru_me/stamps/vt; \
+	fi
+
+# ROUTED ECO
+# Hold, slew and capacitance are repaired on the swapped database, and only
+# the nets that the repair changed are routed again. The result stands as
+# 5_route.odb for the final stage, and each stage reads only the file of the
+# one before, so any of them can run again. Where the router stops on a pin
+# without access (DRT-1231), the ECO names the pin's net in
+# 5_4_eco_blocked.txt and runs once more in a new session.
+.PHONY: top-eco
+
+top-eco: top-vt
+	@if $(PYTHON) flow/common/stamp.py $(BUILD)/kabru_me/stamps/eco --stage route --config flow/top/config.mk \
+	    --previous $(BUILD)/kabru_me/stamps/vt --inputs $(top_eco_inputs) -- $(top_orfs); then \
+	  echo "kabru_me eco is up to date"; \
+	else \
+	  rm -f $(BUILD)/kabru_me/results/5_4_eco_blocked.txt; \
+	  { $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
+	    { test -s $(BUILD)/kabru_me/results/5_4_eco_blocked.txt && \
+	      $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_again; }; } && \
+	  mv $(BUILD)/kabru_me/stamps/eco.new $(BUILD)/kabru_me/stamps/eco; \
 	fi
 
 # TILE CHECKS

@@ -1036,3 +1036,135 @@ on 12 threads with the same one marker: M2 spacing between the bank macro
 from the access to that macro pin. Both probes ran outside the flow, and
 their databases were not used.
 
+
+Sixth pass
+----------
+
+The sixth pass takes the top again from synthesis, with four causes of the
+fifth pass's misses fixed before placement rather than after routing.
+
+- Tile views. The views read up to 44.4 ps kinder than flat timing on the
+  rotator (runs/tile_views.rst). They now give setup and hold against input
+  and clock slew, early and late clock-to-output without the derate, no
+  port load, and the kit's 320 ps on every input, which both SDCs also set
+  on the design.
+- Tile input budget. The tile was built on inputs that may change at its
+  mean clock arrival, which put 1,779 hold buffers in it, 130 ps of them on
+  the fifth pass's worst rotator path at SS. Its inputs now change no
+  earlier than 30 ps after that arrival, and hold across the boundary is
+  the top's, against the new views. The rebuilt tile has 1,088 hold
+  buffers and signs off (SIGNOFF PASS, 28 checks, setup +11.8 ps at SS,
+  hold +15.5 ps at FF, 27,138 placed cells).
+- Routing marker. The bank macro's west edge stood 30 nm east of an M1/M3
+  track, close enough for the router to use it and for its via's M2
+  enclosure to come 16 nm from the macro. Every macro's west edge now sits
+  3 nm east of a track (``flow/top/floorplan.tcl``), and the tiles step on
+  the 144 nm grid that their M5 pins and those tracks share, so the tile
+  channels are 11.88 um (12.024 um in the fifth pass).
+- Clock tree. The tree is drawn from the floorplan (doc/floorplan.rst,
+  Clock tree), so that the read registers and the tiles' flops see the edge
+  together at SS, where the fifth pass clocked the read registers 191 ps
+  after the tiles' flops on the worst rotator path.
+
+At the tree stage the target arrival was 500.9 ps at SS, with the tiles
+208.6 ps and the SRAMs 50 ps ahead, 292 delay buffers ahead of 74
+branches, and every port register within 24.1 ps of the mean. After the
+tree's repair the flow read +0.66 ps of setup and +2.3 ps of hold. Global
+route finished with no overflow in 14 minutes (46 in the fifth pass), with
+666 hold buffers and the setup repair ending at +0.07 ps.
+
+Routed ECO in the chain
+-----------------------
+
+The routed ECO now runs between the flavour swap and the final stage. The
+swap writes 5_4_vt.odb, and the ECO reads it with the SPEF that
+flow/top/extract.tcl writes in a session of its own (the swap changes no
+wire), once for each timing corner with ``read_spef -corner``. It writes
+5_route.odb. Each stage reads only the file of the stage before, so any of
+them can run again.
+
+With the global router in incremental mode, the ECO repairs in this order:
+
+- ``repair_design`` at a 10% margin on the kit's 320 ps, which the SDC now
+  sets on every pin, tile inputs and ports included
+- a buffer beside each output port still over the limit, since
+  ``repair_design`` leaves a long net into a port alone (``scan_out[31]``
+  at 616 ps), then ``repair_design`` again
+- setup to a 5 ps margin, with no buffer removed
+- hold at both corners to a 5 ps margin, shift paths included, where setup
+  keeps 10 ps
+
+Only the ECO's own cells are legalised, and only the nets whose pins changed
+lose their wires. Every other net keeps its wires and guides. When
+``detailed_route`` stops on DRT-1231, the ECO names the nets of those pins in
+5_4_eco_blocked.txt and stops, and ``make top-eco`` runs it once more in a new
+session that destroys their wires up front. The ECO refuses to write the
+database if the router leaves a violation, if a net is open, or if worst
+setup ends below where it started.
+
+We ran it on a copy of the fifth pass's swapped database, on 6 threads. It
+added 193 cells (144 slew buffers, 4 port buffers and 45 hold buffers), gave
+6 cells a faster flavour for setup, and routed 382 changed nets and the two
+blocked scan-enable nets again. The run took 49 minutes, 45 of
+them in ``detailed_route``, whose violations went 4,658, 237, 132, 3 and 2::
+
+   ECO before: slow setup 0.8 ps, hold 20.4 ps, 53 slew and 0 cap violators; fast setup 222.3 ps, hold -12.4 ps, 24 slew and 0 cap violators
+   ECO after: slow setup 5.5 ps, hold 27.3 ps, 0 slew and 0 cap violators; fast setup 222.4 ps, hold 4.8 ps, 0 slew and 0 cap violators
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (ECO log, fifth pass's swapped database)
+     - setup SS
+     - hold SS
+     - hold FF
+     - slew over 320 ps (SS, FF)
+     - capacitance
+   * - swapped database, extracted
+     - +0.8 ps
+     - +20.4 ps
+     - -12.4 ps
+     - 53, 24
+     - 0
+   * - after ``repair_design`` and the port buffers
+     - +0.8 ps
+     - +20.4 ps
+     - -12.4 ps
+     - 0, 0
+     - 0
+   * - after setup and hold repair
+     - +5.7 ps
+     - +27.3 ps
+     - +5.1 ps
+     - 0, 0
+     - 0
+   * - routed again and extracted
+     - +5.5 ps
+     - +27.3 ps
+     - +4.8 ps
+     - 0, 0
+     - 0
+
+The two violations left are the routing marker and a short at the same via.
+For this run a temporary M2 obstruction along the bank macro's west edge, as
+wide as the marker, was to keep vias off the last M3 track. The router put
+the via at the same place (228.01, 148.99) and shorted the obstruction, so
+the ECO refused to write the database. The obstruction is no longer in the script.
+The sixth pass's floorplan moves the macro edges off that track instead.
+
+Three earlier runs failed:
+
+- The first ran out of memory at 24 GB on the shared machine.
+- The second retried ``detailed_route`` in the same session after DRT-1231,
+  on the same two scan-enable pins as the probe. The second route kept the
+  first one's 3,553 markers, never cleared them in 64 rounds, and took
+  72 minutes. The retry now runs in a new session.
+- Without the setup step, the routed result read -1.0 ps at SS (one
+  endpoint) against +0.8 ps before, which the ECO refuses.
+
+On this database the first session always stops on DRT-1231 after about
+25 minutes, so ``make top-eco`` takes about 75 minutes on 6 threads. Without the
+obstruction, the script ran again as far as ``detailed_route`` with the same
+figures, and no further. Sign-off, the final stage and the typical corner were not run on
+the result, because no database was written. The ECO's extraction, like
+extract.tcl's, gives the vias no resistance, which sign-off's does.

@@ -1,7 +1,8 @@
 # DATABASE
-# The routed and filled database is read and written back as 5_route.odb
-# for the final stage. Only masters of the same footprint are swapped, so
-# every wire stays as it was routed and the extracted parasitics still hold.
+# The routed and filled database is read, and the result is written as
+# 5_4_vt.odb for the routed ECO. Only masters of the same footprint are
+# swapped, so every wire stays as it was routed and the extracted parasitics
+# still hold.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -188,4 +189,4 @@ report_check_types -max_slew -max_capacitance -violators
 if {[sta::worst_slack_cmd max] < $design_setup || [sta::worst_slack_cmd min] < $design_hold} {
   error "VT SWAP: a worst slack fell, and the database is not written"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_vt.odb
