@@ -4,7 +4,7 @@
 # swapped, so every wire stays as it was routed and the extracted parasitics
 # still hold.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_4_named.odb 5_route.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
