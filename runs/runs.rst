@@ -343,3 +343,48 @@ without taps.
      - 0
      - deck clean; 1 routing marker (M2 spacing)
      - 6,272
+   * - tile_views, tile rebuilt on the new input budget
+     - kabru_tile
+     - sign-off run (runs/excerpts/tile_signoff.txt)
+     - +11.8 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - deck clean
+     - 3,503
+   * - top_closure, sixth pass
+     - kabru_me
+     - global route
+     - +0.1
+     - 0
+     - +15.0 (margin)
+     - 0
+     - 
+     - 
+   * - top_closure, sixth pass
+     - kabru_me
+     - flavour swap on the routed database, extracted
+     - +14.9
+     - 0
+     - -5.3
+     - 0
+     - 0 (router)
+     - 
+   * - top_closure, sixth pass
+     - kabru_me
+     - sign-off run after the swap, before the ECO (runs/excerpts/top_sixth_pass_vt.txt)
+     - -9.6 (sign-off)
+     - -9.6
+     - -1.8 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,816
+   * - top_closure, sixth pass
+     - kabru_me
+     - routed ECO, extracted
+     - +13.9
+     - 0
+     - +4.9
+     - 0
+     - 0 (router)
+     - 
