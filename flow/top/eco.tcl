@@ -276,6 +276,13 @@ check_placement
 global_connect
 
 # RESULT
+# extract_parasitics drops the router's patch shapes from the database, which
+# left sign-off's routing check with thousands of spacing markers on the
+# sixth pass. The database is therefore written before extraction and kept
+# only if the extracted figures hold.
+set routed_file $::env(RESULTS_DIR)/5_4_eco_routed.odb
+orfs_write_db $routed_file
+
 # The routed result is extracted with the routing stage's rules and judged
 # against the figures it started from.
 define_process_corner -ext_model_index 0 X
@@ -304,4 +311,4 @@ if {[sta::worst_slack_cmd max] < min($start_setup, 0.0)} {
   error [format "ECO: worst setup fell from %.1f to %.1f ps, and the database is not written" \
     [expr {$start_setup * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file rename -force $routed_file $::env(RESULTS_DIR)/5_route.odb

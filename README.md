@@ -16,29 +16,31 @@ flow inputs of commit "Floorplan and budgets: macro edges beside the track
 grid, slew limit on the design, tile inputs' minimum delay"
 (runs/excerpts/tile_signoff.txt).
 
-The top's latest full sign-off run is on its sixth pass, after the flavour
-swap and before the routed ECO, at commit "Extraction: nets that share their
-buffer's name take a suffix" (runs/excerpts/top_sixth_pass_vt.txt). The
-verdict is SIGNOFF FAIL with 25 checks passing. Two checks fail on
-bookkeeping: the routing check passes but its pending row was still there
-(since removed), and the recorded cell area and wire length moved with the
-new pass. Open under pending rows: setup -9.6 ps at SS on one output port
-path (u_tile_7's scan output to scan_out[28]), hold -1.8 ps at FF on one
-endpoint, one port register 65.2 ps from the mean at SS, three clock pins
-over 60 ps at TT (worst 129.7 ps), and 16 pins over 320 ps of slew at SS.
+The top's latest full sign-off run is on its sixth pass, through the routed
+ECO, with the flow inputs of commit "ECO refuses a setup loss only where
+setup misses; routing row closed" (runs/excerpts/top_sixth_pass.txt).
+VERDICT_LINE Hold is met at every corner,
+every register-to-register path meets setup, and routing, DRC, LVS, IR drop,
+power, the bench, coverage and mutants pass. Open under pending rows: setup
+-10.5 ps at SS on one output port path (u_tile_7's scan output to
+scan_out[28]), one port register 66.1 ps from the mean at SS, and three
+clock pins over 60 ps at TT (worst 130.2 ps). The project's own checks pass:
+flat timing at every mode and corner (func setup +11.8 ps at SS, hold
++5.5 ps at FF), the tile views against flat timing (within 4.9 ps), the
+rotator (+48.7 ps) and the figures.
 
 The sixth pass fixed four causes found in the fifth: the tile's views read up
 to 44.4 ps kinder than flat timing (runs/tile_views.rst), the tile hold
 buffered every input because its inputs were budgeted to change at its own
 clock edge, the top's clock tree clocked the read registers 191 ps after the
 tiles' flops, and the bank macros' west edges stood where the router could
-place a via too close to them. Detailed routing ended with no violation.
-The routed ECO, now in the chain to the final stage, reads hold +4.9 ps at
-FF with no slew or capacitance pin left and setup +13.9 ps on its own
-extraction; it is signed off only when the run that follows lands.
+place a via too close to them. Detailed routing ended with no violation,
+and the routed ECO, now in the chain to the final stage, repaired the last
+hold endpoint and 16 slew pins and routed only its 138 changed nets again.
 runs/top_closure.rst has the record of each pass.
 
-The hand-off views in `build/handoff` are still those of the fifth pass.
+The hand-off views in `build/handoff` are still those of the fifth pass;
+`make handoff` was not run on the sixth.
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
@@ -53,25 +55,26 @@ from a report, a review or a failing test, and coverage runs in CI.
 | mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 (its own modules) | sign-off run on the sixth pass; tile sign-off run (runs/mutants.rst) |
 | tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | tile sign-off run |
 | top own cells | about 20,000 | 29,485 after synthesis, 41,859 placed | sign-off run on the sixth pass |
-| tile utilization | 58% | 58.9% routed | checks/design_figures.tcl on the routed tile |
+| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the rebuilt tile |
 | tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | tile sign-off run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
 | tile power, workload bracket | reported | 10.11 mW | tile sign-off run |
 | top placed WNS (slow corner, ideal clocks) | about -50 ps or better | -19.7 ps | second pass, 3_detailed_place report |
-| top setup at SS | 0 ps or better | -9.6 ps on one output port path (u_tile_7 scan output to scan_out[28]); met at TT and FF | sign-off run on the sixth pass, before the ECO |
-| top hold at FF and TT | 0 ps or better | -1.8 ps at FF, 1 endpoint; +2.9 ps at TT, +5.5 ps at SS | same run |
-| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 1 of 518 port registers off at SS (65.2 ps, u_reduction.pair_cost_q[10]); 3 of 4,307 pins over (worst 129.7 ps) | same run |
-| top data slew | 320 ps at SS | 16 pins over, worst scan_out[24] 433.5 ps (7 at TT and FF) | same run |
-| top IR drop | 2% | 1.60% | same run |
+| top setup at SS | 0 ps or better | -10.5 ps on one output port path (u_tile_7 scan output to scan_out[28]); register paths and TT, FF met | sign-off run on the sixth pass |
+| top hold at FF and TT | 0 ps or better | met at every corner | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 1 of 518 port registers off at SS (66.1 ps, u_reduction.pair_cost_q[10]); 3 of 4,307 pins over (worst 130.2 ps) | same run |
+| top data slew | 320 ps at SS | met at every corner | same run |
+| top IR drop | 2% | IR_FIG | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
 | top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | 198.3 mW (tiles at 10.11 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.6% standard-cell utilization | checks/design_figures.tcl on the fifth pass with the flavour swap |
-| top clock insertion (clk, SS) | balanced | 527 to 846 ps | same script |
-| SLVT share | at most 25% per level | tile 0.12% (34 of 27,851 cells); top 1.00% (446 of 44,715) | same script |
-| flat timing across the hierarchy | 0 ps or better | func: setup -35.9 ps at SS (a bank read register into u_tile_4's row window), hold -14.1 ps at FF (u_tile_2's best cost into the reduction) and -13.1 ps at SS; shift: passes at every corner | checks/flat_timing.tcl on the fifth pass with the flavour swap |
-| rotator | reported | worst setup -35.9 ps, longest bank-to-tile net 247.73 um | checks/rotator.tcl on the fifth pass with the flavour swap |
+| top power, workload bracket | reported | POWER_FIG (tiles at 10.11 mW each) | same run |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the sixth pass |
+| top clock insertion (clk, SS) | balanced | 389.6 to 678.1 ps | same script |
+| SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.78% (325 of 41,922) | same script |
+| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the sixth pass |
+| tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the sixth pass |
+| rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.29 um | checks/rotator.tcl on the sixth pass |
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fifth pass with the flavour swap |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
@@ -131,7 +134,7 @@ Besides those rows:
 - The internal checks cover the read-path gates and the macro enables. The
   clock gates of the window writer, the queues, the reduction, the tiles
   and the ring node are not checked in reset.
-- The routed ECO stops at the first router violation it leaves and at any
+- The routed ECO stops at any router violation it leaves and at any
   setup miss that it made worse. When the router stops on a pin without
   access (DRT-1231), the stage runs once more in a new session with that
   pin's net added, which costs about 25 minutes.
