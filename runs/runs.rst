@@ -388,3 +388,12 @@ without taps.
      - 0
      - 0 (router)
      - 
+   * - top_closure, sixth pass
+     - kabru_me
+     - sign-off run through the ECO (runs/excerpts/top_sixth_pass.txt)
+     - -10.5 (sign-off, port path)
+     - -10.5
+     - +5.5 (sign-off)
+     - 0
+     - fails: the ECO's dropped patches (about 9,200 routing markers)
+     - 5,827

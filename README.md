@@ -19,15 +19,27 @@ grid, slew limit on the design, tile inputs' minimum delay"
 The top's latest full sign-off run is on its sixth pass, through the routed
 ECO, with the flow inputs of commit "ECO refuses a setup loss only where
 setup misses; routing row closed" (runs/excerpts/top_sixth_pass.txt).
-VERDICT_LINE Hold is met at every corner,
-every register-to-register path meets setup, and routing, DRC, LVS, IR drop,
-power, the bench, coverage and mutants pass. Open under pending rows: setup
+The verdict is SIGNOFF FAIL with 23 checks passing. Routing, DRC and LVS
+fail on the router's patch shapes, which the ECO lost: it extracted its
+parasitics before it wrote its database, and extraction drops the patches,
+so sign-off found about 9,200 spacing markers, 4,688 corner-spacing
+errors in the deck and three wires missing from the GDS. The electrical
+check fails only because its pending row was still listed, since removed.
+The ECO now writes its database before extraction; that fix is committed
+and its run had not finished when these figures were taken. Sign-off on
+the same pass before the ECO, which has all its patches, passes routing
+with no marker (runs/excerpts/top_sixth_pass_vt.txt).
+
+On the ECO's run, hold is met at every corner, every register-to-register
+path meets setup, data slew is met, and IR drop, power,
+the bench, coverage and mutants pass. Open under pending rows: setup
 -10.5 ps at SS on one output port path (u_tile_7's scan output to
 scan_out[28]), one port register 66.1 ps from the mean at SS, and three
-clock pins over 60 ps at TT (worst 130.2 ps). The project's own checks pass:
-flat timing at every mode and corner (func setup +11.8 ps at SS, hold
-+5.5 ps at FF), the tile views against flat timing (within 4.9 ps), the
-rotator (+48.7 ps) and the figures.
+clock pins over 60 ps at TT (worst 130.2 ps). The project's own checks
+pass on it: flat timing at every mode and corner (func setup +11.8 ps at
+SS, hold +5.5 ps at FF), the tile views against flat timing (within
+4.9 ps), the rotator (+48.7 ps), the scan flush of every chain and the
+figures.
 
 The sixth pass fixed four causes found in the fifth: the tile's views read up
 to 44.4 ps kinder than flat timing (runs/tile_views.rst), the tile hold
@@ -64,18 +76,18 @@ from a report, a review or a failing test, and coverage runs in CI.
 | top hold at FF and TT | 0 ps or better | met at every corner | same run |
 | top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 1 of 518 port registers off at SS (66.1 ps, u_reduction.pair_cost_q[10]); 3 of 4,307 pins over (worst 130.2 ps) | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
-| top IR drop | 2% | IR_FIG | same run |
-| top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
-| top routing | no marker | none | same run |
+| top IR drop | 2% | 1.60% | same run |
+| top DRC, LVS, antennas | clean | ECO run: DRC and LVS fail on the dropped patches; before the ECO: both pass; the kit has no antenna rules | same run; sign-off run before the ECO |
+| top routing | no marker | ECO run: 9,200 and more spacing markers from its dropped patches; before the ECO: none | same run; sign-off run before the ECO |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | POWER_FIG (tiles at 10.11 mW each) | same run |
+| top power, workload bracket | reported | 198.3 mW (tiles at 10.11 mW each) | same run |
 | top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the sixth pass |
 | top clock insertion (clk, SS) | balanced | 389.6 to 678.1 ps | same script |
 | SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.78% (325 of 41,922) | same script |
 | flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the sixth pass |
 | tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the sixth pass |
 | rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.29 um | checks/rotator.tcl on the sixth pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the routed tile and the fifth pass with the flavour swap |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the rebuilt tile and the sixth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
