@@ -390,10 +390,19 @@ without taps.
      - 
    * - top_closure, sixth pass
      - kabru_me
-     - sign-off run through the ECO (runs/excerpts/top_sixth_pass.txt)
+     - sign-off run through the ECO (runs/excerpts/top_sixth_pass_eco_patches.txt)
      - -10.5 (sign-off, port path)
      - -10.5
      - +5.5 (sign-off)
      - 0
      - fails: the ECO's dropped patches (about 9,200 routing markers)
+     - 5,827
+   * - top_closure, sixth pass
+     - kabru_me
+     - sign-off run through the ECO, database written before extraction (runs/excerpts/top_sixth_pass.txt)
+     - -10.5 (sign-off, port path)
+     - -10.5
+     - +5.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
      - 5,827

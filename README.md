@@ -17,29 +17,21 @@ grid, slew limit on the design, tile inputs' minimum delay"
 (runs/excerpts/tile_signoff.txt).
 
 The top's latest full sign-off run is on its sixth pass, through the routed
-ECO, with the flow inputs of commit "ECO refuses a setup loss only where
-setup misses; routing row closed" (runs/excerpts/top_sixth_pass.txt).
-The verdict is SIGNOFF FAIL with 23 checks passing. Routing, DRC and LVS
-fail on the router's patch shapes, which the ECO lost: it extracted its
-parasitics before it wrote its database, and extraction drops the patches,
-so sign-off found about 9,200 spacing markers, 4,688 corner-spacing
-errors in the deck and three wires missing from the GDS. The electrical
-check fails only because its pending row was still listed, since removed.
-The ECO now writes its database before extraction; that fix is committed
-and its run had not finished when these figures were taken. Sign-off on
-the same pass before the ECO, which has all its patches, passes routing
-with no marker (runs/excerpts/top_sixth_pass_vt.txt).
-
-On the ECO's run, hold is met at every corner, every register-to-register
-path meets setup, data slew is met, and IR drop, power,
-the bench, coverage and mutants pass. Open under pending rows: setup
+ECO, with the flow inputs of commit "ECO writes its database before
+extraction" (runs/excerpts/top_sixth_pass.txt). The verdict is SIGNOFF
+OPEN: 27 checks pass, among them routing with no marker, DRC, LVS, IR
+drop, power, the bench, coverage, mutants, equivalence and data slew, and
+hold is met at every corner. Two items stay open under pending rows: setup
 -10.5 ps at SS on one output port path (u_tile_7's scan output to
-scan_out[28]), one port register 66.1 ps from the mean at SS, and three
-clock pins over 60 ps at TT (worst 130.2 ps). The project's own checks
-pass on it: flat timing at every mode and corner (func setup +11.8 ps at
+scan_out[28]), while every register-to-register path meets setup, and the
+clocks, with one port register 66.1 ps from the mean at SS and three clock
+pins over 60 ps at TT (worst 130.2 ps). The project's own checks pass on
+the same pass: flat timing at every mode and corner (func setup +11.8 ps at
 SS, hold +5.5 ps at FF), the tile views against flat timing (within
 4.9 ps), the rotator (+48.7 ps), the scan flush of every chain and the
-figures.
+figures. They ran on the ECO's first database. The second run added the
+same 63 cells and read the same slacks in its own session, but routed its
+138 nets again, and the checks were not repeated on it.
 
 The sixth pass fixed four causes found in the fifth: the tile's views read up
 to 44.4 ps kinder than flat timing (runs/tile_views.rst), the tile hold
@@ -77,8 +69,8 @@ from a report, a review or a failing test, and coverage runs in CI.
 | top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 1 of 518 port registers off at SS (66.1 ps, u_reduction.pair_cost_q[10]); 3 of 4,307 pins over (worst 130.2 ps) | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
 | top IR drop | 2% | 1.60% | same run |
-| top DRC, LVS, antennas | clean | ECO run: DRC and LVS fail on the dropped patches; before the ECO: both pass; the kit has no antenna rules | same run; sign-off run before the ECO |
-| top routing | no marker | ECO run: 9,200 and more spacing markers from its dropped patches; before the ECO: none | same run; sign-off run before the ECO |
+| top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
+| top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
 | top power, workload bracket | reported | 198.3 mW (tiles at 10.11 mW each) | same run |
 | top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the sixth pass |
