@@ -2,6 +2,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
+# Extra arguments for both levels' sign-off runs, such as --release.
+SIGNOFF_ARGS ?=
 
 export FLOW_HOME
 
@@ -75,7 +77,7 @@ endef
 tile_floorplan_inputs := flow/common/scan_swap.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
 top_vt_inputs := flow/top/extract.tcl flow/top/vt_swap.tcl
-top_eco_inputs := flow/top/eco.tcl
+top_eco_inputs := flow/top/eco.tcl flow/top/eco_clock.tcl
 tile_before_final := route
 top_before_final := eco
 
@@ -184,7 +186,7 @@ top-synth: $(if $(wildcard $(BUILD)/kabru_tile/views/kabru_tile.lef),,tile-provi
 .PHONY: tile-signoff
 
 tile-signoff: tile-final
-	signoff run signoff/kabru_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_tile
+	signoff run signoff/kabru_tile.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_tile
 
 # ---------------------------------------------------------------------------
 # TOP REPORTS
@@ -312,7 +314,7 @@ checks:
 .PHONY: top-signoff signoff
 
 top-signoff: top-final
-	signoff run signoff/kabru_me.toml -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me
+	signoff run signoff/kabru_me.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me
 
 signoff:
 	$(MAKE) --no-print-directory tile-views

@@ -11,6 +11,15 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# SCAN OUTPUTS
+# The flow's SDC bounds the paths to the scan outputs by the shift period,
+# since it leaves scan_en free. Sign-off's func mode times them against 5% of
+# the functional period outside, the tighter of the two modes, and found
+# u_tile_7/scan_out[0] to scan_out[28] at -10.5 ps at SS on the sixth pass,
+# which this session did not see. The bound is taken off here, so that the
+# repairs below see these paths as sign-off does.
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+
 # PARASITICS
 # flow/top/extract.tcl extracts the routed database in a session of its own,
 # ahead of the flavour swap. The swap changes masters only, so the wires and
@@ -93,6 +102,11 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# CLOCK
+# Far clock sinks and late port registers, ahead of the data repairs.
+source [file join [file dirname [info script]] eco_clock.tcl]
+figures "after the clock edits"
 
 # SLEW AND CAPACITANCE
 # The SDC sets the kit's 320 ps on every pin, the tile's inputs and the ports

@@ -33,6 +33,13 @@ figures. They ran on the ECO's first database. The second run added the
 same 63 cells and read the same slacks in its own session, but routed its
 138 nets again, and the checks were not repeated on it.
 
+A seventh pass is under way. Its routed ECO times the scan outputs as
+sign-off's func mode does, gives far clock sinks a buffer of their own and
+feeds a late port register's repeater chain one tree stage earlier
+(flow/top/eco_clock.tcl). The two pending rows above are taken out of
+`signoff/pending` for the release run, which decides them; until its
+figures stand here, both items are open as the sixth pass left them.
+
 The sixth pass fixed four causes found in the fifth: the tile's views read up
 to 44.4 ps kinder than flat timing (runs/tile_views.rst), the tile hold
 buffered every input because its inputs were budgeted to change at its own
