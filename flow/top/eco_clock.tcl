@@ -189,13 +189,13 @@ proc skippable_stage {iterm} {
 lassign [::clock_arrival::measure clk] clock_name latencies means
 set skipped 0
 set port_names [port_registers]
-dict for {pin corners} $latencies {
+dict for {pin register_latency} $latencies {
   set inst_name [get_name [$pin instance]]
   if {![dict exists $port_names $inst_name]} {
     continue
   }
   set late 0
-  dict for {corner time} $corners {
+  dict for {corner time} $register_latency {
     if {$time - [dict get $means $corner] > $port_skew_aim} {
       set late 1
     }
@@ -214,11 +214,10 @@ dict for {pin corners} $latencies {
   lassign $stage tree below
   set source [[$tree findITerm A] getNet]
   set below_pin [iterm_pin $below]
-  set below_net [get_nets -of_objects $below_pin]
-  disconnect_pin $below_net $below_pin
+  disconnect_pin [get_nets -of_objects $below_pin] $below_pin
   connect_pin [get_nets [$source getName]] $below_pin
-  dict set skipped_stages [$below getId] 1
   puts "ECO clock: port register $inst_name is late; [get_full_name $below_pin] now takes the clock ahead of [$tree getName]"
+  dict set skipped_stages [$below getId] 1
   incr skipped
 }
 puts "ECO clock: $skipped tree buffers skipped for late port registers"
