@@ -206,7 +206,7 @@ top-report: top-place
 TOP_VIEWS := $(BUILD)/kabru_me/views
 SRAM_LIB_FILES := $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
 top_orfs = $(call orfs,kabru_me,top) 'DONT_USE_CELLS=$(DONT_USE)'
-top_view = $(top_orfs) run VIEWS_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/common/$(1).tcl \
+top_view = $(top_orfs) run VIEWS_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/$(if $(filter views,$(1)),top,common)/$(1).tcl \
   RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2)) \
   'VIEW_MACRO_LIBS=$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib'
 
@@ -216,20 +216,56 @@ top-views: top-final
 	$(call top_view,views,fast)
 	$(call top_view,views,typical)
 
-# GDS, LEF, Liberty, netlist, SPEF and the constraints as the flow wrote them
-# out, for each level, in build/handoff.
+# HAND-OFF
+# GDS, LEF, Liberty at the three corners, netlist and SPEF of each level, and
+# one SDC for each sign-off mode, in build/handoff. handoff-pack takes results
+# that are already built, from any BUILD folder, and checks what it packed.
+# The flow's own 6_final.sdc stays out: it leaves scan_en free and bounds the
+# scan ports, which no sign-off mode does.
 HANDOFF := $(BUILD)/handoff
+signoff_modes = $(shell sed -n '/^\[\[mode\]\]/,/^$$/s/^name = "\(.*\)"$$/\1/p' signoff/$(1).toml)
+handoff_sdc = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/handoff_sdc.tcl \
+  RUN_LOG_NAME_STEM=8_handoff_sdc_$(3) HANDOFF_MODE=$(3) HANDOFF_CONFIG=$(CURDIR)/signoff/$(1).toml \
+  HANDOFF_DIR=$(HANDOFF)/$(1) $(if $(4),'HANDOFF_MACRO_LIBS=$(4)')
+
+.PHONY: handoff-pack handoff-check
 
 handoff: tile-views top-views
+	$(MAKE) --no-print-directory handoff-pack
+
+handoff-pack:
 	@for design in kabru_tile kabru_me; do \
-	  mkdir -p $(HANDOFF)/$$design && \
+	  rm -rf $(HANDOFF)/$$design && mkdir -p $(HANDOFF)/$$design && \
 	  cp $(BUILD)/$$design/results/6_final.gds $(HANDOFF)/$$design/$$design.gds && \
 	  cp $(BUILD)/$$design/results/6_final.v $(HANDOFF)/$$design/$$design.v && \
 	  cp $(BUILD)/$$design/results/6_final.spef $(HANDOFF)/$$design/$$design.spef && \
-	  cp $(BUILD)/$$design/results/6_final.sdc $(HANDOFF)/$$design/$$design.sdc && \
-	  cp $(BUILD)/$$design/views/$$design.lef $(BUILD)/$$design/views/$${design}_*.lib $(HANDOFF)/$$design/ || exit 1; \
+	  cp $(BUILD)/$$design/views/$$design.lef $(HANDOFF)/$$design/ && \
+	  for corner in slow typical fast; do \
+	    cp $(BUILD)/$$design/views/$${design}_$$corner.lib $(HANDOFF)/$$design/ || exit 1; \
+	  done || exit 1; \
 	done
-	@ls -l $(HANDOFF)/*
+	@test -n "$(call signoff_modes,kabru_tile)" && test -n "$(call signoff_modes,kabru_me)"
+	@for mode in $(call signoff_modes,kabru_tile); do \
+	  $(call handoff_sdc,kabru_tile,tile,$$mode) || exit 1; \
+	done
+	@for mode in $(call signoff_modes,kabru_me); do \
+	  $(call handoff_sdc,kabru_me,top,$$mode,$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib) || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-check
+
+# READ CHECK
+# The views as integration reads them: the kit's LEF and Liberty with the
+# engine's, a small netlist around the engine, and a path through it at each
+# corner, then each GDS against its LEF. Both parts run to their end.
+HANDOFF_HOST := $(CURDIR)/tests/cases/handoff/kabru_me_host.v
+
+handoff-check:
+	@status=0; \
+	$(call orfs,kabru_me,top) run RUN_SCRIPT=$(CURDIR)/checks/handoff_read.tcl RUN_LOG_NAME_STEM=8_handoff_read \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_HOST=$(HANDOFF_HOST) || status=1; \
+	$(PYTHON) checks/handoff_gds.py --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  $(HANDOFF) kabru_tile kabru_me || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # PROJECT CHECKS

@@ -2,10 +2,18 @@ Integration notes
 =================
 
 Kabru-ME is delivered as one hard macro, ``kabru_me``, with its GDS, LEF
-abstract, Liberty views, netlist, SPEF and SDC. It sits between the fetch
-engine, which reads frames from memory, and the warp and merge partitions,
-which take its vectors. These notes state what the chip must do for the
-macro to behave as the specification says.
+abstract, Liberty views at the SS, TT and FF corners, netlist, SPEF and one
+SDC for each sign-off mode. It sits between the fetch engine, which reads
+frames from memory, and the warp and merge partitions, which take its
+vectors. These notes state what the chip must do for the macro to behave as
+the specification says.
+
+The figures below are those of the sixth pass, taken from its final
+database, the views written from it and its sign-off run. We print them with
+``checks/handoff_figures.py``, so that they can be taken again from the
+release run::
+
+    python3 checks/handoff_figures.py build --signoff build/signoff/kabru_me
 
 Fetch engine
 ------------
@@ -14,8 +22,8 @@ Fetch engine
   Windows carry no tag, so the fetch engine must return exactly one window
   per accepted request, in request order.
 - Each window is 47 beats, 16 reference rows then 31 window rows, with
-  ``win_tlast`` on the last. The layout of a beat is in the interface
-  document.
+  ``win_tlast`` on the last. The layout of a beat is in Kabru-ME interface,
+  Window beat.
 - Window pixels outside the level's image are the fetch engine's to fill.
   The reference model and the testbench take the nearest edge pixel, and a
   different rule changes only the vectors of edge blocks.
@@ -44,21 +52,411 @@ The node answers to node number 6'h01 on the ring. Every access that it
 serves returns exactly one reply packet, with the error bit set when the
 access failed. A ring master may therefore count replies. A start while a
 bracket runs is refused and flagged in ``STATUS``, and software should poll
-``STATUS`` for busy before starting the next bracket.
+``STATUS`` for busy before starting the next bracket. The ring runs at
+100 MHz, and its ports have 4 ns of the period outside the engine.
 
-Resets and clocks
------------------
+Resets
+------
 
 Both clocks must run while either reset is low. ``rst_n`` must be held low for
 at least 32 ``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk``
-cycles. Either may be asserted alone. ``scan_en`` and ``scan_mode`` must be
+cycles. Either may be asserted alone. Each enters a four-flop synchroniser,
+so it may change at any time, and its wire to the first stage is timed
+within one ``clk`` period. ``scan_en`` and ``scan_mode`` must be
 held low in functional mode.
+
+Clocks
+------
+
+``clk`` enters on M5 at x = 294.060 um of the south edge, between the second
+and third tiles of the south row, and ``ring_clk`` on M5 at x = 554.412 um,
+beside the ring ports. The chip drives each like any other input. Sign-off
+assumes a BUFx4_ASAP7_75t_L in front of every port, and the input slew must
+stay within the kit's 320 ps, which the engine's Liberty states on every
+input as ``max_transition``.
+
+The Liberty states each clock's insertion from its pin to the earliest and
+the latest register, as ``min_clock_tree_path`` and ``max_clock_tree_path``.
+The port budgets count from the mean arrival at the engine's registers,
+which sign-off measures with the driving buffer in front of the pin (about
+25 ps more).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` insertion (ps)
+     - ``clk`` mean arrival (ps)
+     - ``ring_clk`` insertion (ps)
+     - ``ring_clk`` mean arrival (ps)
+   * - SS
+     - 392.4 to 674.8
+     - 493.4
+     - 128.6 to 163.9
+     - 167.1
+   * - TT
+     - 303.5 to 513.2
+     - 378.2
+     - 97.0 to 119.9
+     - 124.6
+   * - FF
+     - 256.4 to 425.3
+     - 315.0
+     - 79.4 to 97.6
+     - 100.8
+
+The chip's flops that face the engine must therefore see the edge about the
+mean arrival later than the engine's clock pin. A flop clocked at the pin
+itself misses hold into the engine. In the read check below, the host's flop
+misses it on ``req_ready`` by 268.5 ps at SS and 211.4 ps at FF, and on
+``ring_out_ready`` by 21.3 ps and 32.1 ps.
+
+Port timing
+-----------
+
+Each port has a share of its clock's period outside the engine, counted from
+the mean arrival above, as the engine's SDC sets the budgets and the
+sign-off limits lock them. An input may change from that arrival on and must be
+stable by the budget after it. An output holds until that arrival and is
+valid by the budget before the next one. The engine's own side is in the
+Liberty. The sixth pass's sign-off run meets every budget in func mode but
+one, with the slack below for the worst pin of each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - outside (ns)
+     - setup slack, SS (ps)
+     - hold slack, FF (ps)
+   * - ``win_tdata``, ``win_tvalid``, ``win_tlast``
+     - in
+     - 0.4
+     - 30.7
+     - 22.7
+   * - ``win_tready``
+     - out
+     - 0.4
+     - 296.9
+     - 127.5
+   * - ``req_ready``
+     - in
+     - 0.5
+     - 40.4
+     - 25.0
+   * - ``req_valid``, ``req_data``
+     - out
+     - 0.5
+     - 249.3
+     - 39.5
+   * - ``vec_ready``
+     - in
+     - 0.45
+     - 42.9
+     - 12.7
+   * - ``vec_valid``, ``vec_data``
+     - out
+     - 0.45
+     - 313.6
+     - 46.7
+   * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_addr``,
+       ``ring_in_data``, ``ring_out_ready``
+     - in
+     - 4.0
+     - 5,410.3
+     - 11.3
+   * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_write``,
+       ``ring_out_addr``, ``ring_out_data``
+     - out
+     - 4.0
+     - 5,796.3
+     - 37.4
+   * - ``scan_in``
+     - in
+     - 0.05
+     - 156.1
+     - 28.0
+   * - ``scan_out``
+     - out
+     - 0.05
+     - -10.5
+     - 123.0
+   * - ``rst_n``, ``ring_rst_n``
+     - in
+     - one ``clk`` period to the first synchroniser stage
+     - 249.6
+     - not timed
+
+Every port is loaded with 5 fF in sign-off. The scan ports carry nothing in
+functional mode, and the func SDC gives them 5% of the period only to keep
+them constrained. The -10.5 ps on ``scan_out[28]`` is an open item of the
+sixth pass. In shift the scan ports have 4 ns outside and meet it with
+5,039.5 ps at SS.
+
+Scan
+----
+
+The engine has 37 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 31 are the tiles' (chain ``4 t + c`` is chain ``c`` of tile
+``t``), chains 32 to 35 hold the top's ``clk`` flip-flops and chain 36 its
+``ring_clk`` flip-flops. No chain mixes clock domains. The sixth pass's
+chains hold 177 to 1,033 flip-flops, 18,819 in all, and every chain shifts in
+the scan flush check.
+
+- ``scan_en`` high makes every scan flip-flop shift and enables every clock
+  gate.
+- ``scan_mode`` high bypasses the reset synchronisers, so that ``rst_n`` and
+  ``ring_rst_n`` reach the registers' resets directly.
+- Shift runs at 100 MHz on both clocks, chains 0 to 35 on ``clk`` and chain
+  36 on ``ring_clk``.
+- In functional mode both are held low, as the func SDC holds them.
+
+Outline and placement
+---------------------
+
+The macro is 600 x 267.3 um (160,380 um2), a block with its origin at the
+lower left corner and no SYMMETRY statement. Its pins lie on the kit's
+routing tracks in the orientations and on the origin grids below, taking the
+chip's tracks at the kit's offsets from the chip's own origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - origin x
+     - origin y
+   * - R0
+     - a multiple of 0.048 um
+     - a multiple of 0.192 um
+   * - MY
+     - 0.024 um past a multiple of 0.048 um
+     - a multiple of 0.192 um
+   * - MX
+     - a multiple of 0.048 um
+     - none puts both the M4 and the M6 pins on tracks
+   * - R180
+     - 0.024 um past a multiple of 0.048 um
+     - none puts both the M4 and the M6 pins on tracks
+
+MY puts the window port on the east edge and the request and vector ports
+on the west. The abstract's obstruction covers M1 to M9 and the threshold
+implant layers from (0, 0) to (600, 266.243). The strip between y =
+266.243 um and the north edge holds nothing of the engine but its die area
+marker and is not obstructed, but it lies inside the outline and must stay
+free as well. The chip's standard-cell rows should stop 1.08 um from the
+outline, the halo that the engine keeps around its own tiles and SRAMs.
+
+Pins
+----
+
+All 829 signal pins lie on the west, east and south edges and are reached
+from outside the outline on their own layer. The north edge has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span (um)
+   * - west
+     - M4
+     - 515
+     - ``win_tdata``, ``win_tvalid``, ``win_tlast``, ``win_tready``, every
+       0.48 um, the handshake in the middle
+     - y 10.284 to 257.004
+   * - east
+     - M4
+     - 80
+     - 45 of ``req_data``, 35 of ``vec_data``
+     - y 66.540 to 202.572
+   * - east
+     - M6
+     - 52
+     - 19 of ``req_data``, 29 of ``vec_data``, ``req_valid``,
+       ``req_ready``, ``vec_valid``, ``vec_ready``
+     - y 61.968 to 197.520
+   * - south
+     - M5
+     - 76
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - x 47.916 to 55.116
+   * - south
+     - M5
+     - 2
+     - ``clk``, ``rst_n``
+     - x 293.964 to 294.060
+   * - south
+     - M5
+     - 104
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``
+     - x 544.524 to 554.412
+
+The split of the east pins between M4 and M6 is the pin placer's and may
+change from one run to the next. The pins of a south group are 0.096 um
+apart.
 
 Power
 -----
 
-The macro's supply pins are its M9 straps. The chip's grid is expected to
-feed them from above at a pitch of 30 um or less, and the static IR drop of
-the macro (2% of the supply, with 1% more inside each tile) is computed with
-feed points at that pitch. A coarser feed adds its own drop to the chip's
-budget.
+The macro's supply pins are its M9 straps, which run from y = 1.071 um to
+266.229 um, the two nets alternating. The engine's own M8 straps, 1.6 um
+wide every 10.8 um from y = 4.28 um, tie them to its grid and are not pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap, left edge (um)
+   * - ``VDD``
+     - M9
+     - 40
+     - 1.6
+     - 15
+     - 10.78
+   * - ``VSS``
+     - M9
+     - 40
+     - 1.6
+     - 15
+     - 3.28
+
+The chip's grid is expected to feed the M9 straps from above at a pitch of
+30 um or less. The static IR drop budget is 3% of the supply, shared as 2%
+for the engine's top grid and 1% inside each tile, and both shares are
+computed with feed points at that pitch. The sixth pass's sign-off run reads
+1.60% (11.2 mV) at the top, and the tile's own sign-off run 0.75% (5.2 mV). A
+coarser feed adds its own drop to the chip's budget.
+
+Only the chip's power may run over the engine, and only on M8 and M9. A chip
+M9 strap must lie on an M9 pin of its own net. A chip M8 strap must stay in
+the 9.2 um gaps between the engine's M8 straps and make vias only to M9 pins
+of its own net. No signal crosses the outline.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff``, a
+folder for each. ``make handoff-pack`` packs results that are already built,
+from the build folder that ``BUILD=`` names, and both end with the read check
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``kabru_me.gds``
+     - layout, top cell ``kabru_me``, with the tiles' layout in it. The kit's
+       SRAMs have no layout and stay empty cells.
+   * - ``kabru_me.lef``
+     - abstract
+   * - ``kabru_me_slow.lib``, ``kabru_me_typical.lib``, ``kabru_me_fast.lib``
+     - timing model at SS, TT and FF, with the tile's view of the same corner
+       and the SRAMs' typical view inside
+   * - ``kabru_me.v``
+     - netlist
+   * - ``kabru_me.spef``
+     - parasitics. The ASAP7 kit has one extraction rule set, so one SPEF
+       serves every corner.
+   * - ``kabru_me_func.sdc``, ``kabru_me_shift.sdc``
+     - constraints of each sign-off mode
+
+The tile's folder holds the same set for ``kabru_tile``, for timing the
+engine flat.
+
+Each SDC is the engine's committed SDC read with the mode's variables from
+the sign-off configuration (``SIGNOFF_SCAN`` 0 in func, 1 in shift) in an
+OpenROAD session on the final database with its SPEF and all three corners,
+and written out by ``write_sdc`` (``checks/handoff_sdc.tcl``). Its first line
+sets the units to ps and fF, the kit's. It is the SDC that sign-off times,
+with one difference. Sign-off picks the register that the port budgets count
+from at each corner, while the written file names one for all three. In the
+sixth pass that register is within 1.8 ps of the mean arrival at every
+corner. The port delays name the register's clock pin, so the file serves
+the engine's netlist and not the abstract. The flow's own ``6_final.sdc`` is
+not handed off, because it leaves ``scan_en`` free and bounds the scan
+ports, which no sign-off mode does.
+
+Reading the views
+-----------------
+
+``make handoff-check`` reads the views as the chip will. An OpenROAD session
+(``checks/handoff_read.tcl``) reads the kit's LEF and Liberty with the
+engine's and the tile's, compares each abstract's pins with each corner's
+Liberty, links a small netlist that puts the engine between two flops of
+each clock (``tests/cases/handoff/kabru_me_host.v``) and reports a path into
+and out of the engine for each clock at each corner. A KLayout session
+(``checks/handoff_gds.py``) checks that every file of the pack is there, that
+each netlist's ports and each SDC's clocks and case analysis are as they
+should be, and reads each GDS against its LEF. The GDS must have one top
+cell of the macro's name and a bounding box equal to the LEF's SIZE, hold
+the LEF's layers and label every pin inside its LEF shape. The OpenROAD
+commands are these:
+
+.. code-block:: tcl
+
+   define_corners SS TT FF
+   foreach lib $kit_ss_libraries {
+     read_liberty -corner SS $lib
+   }
+   read_liberty -corner SS kabru_me/kabru_me_slow.lib
+   # TT with kabru_me_typical.lib and FF with kabru_me_fast.lib alike
+   read_lef asap7_tech_1x_201209.lef
+   read_lef asap7sc7p5t_28_L_1x_220121a.lef
+   read_lef kabru_me/kabru_me.lef
+   read_verilog kabru_me_host.v
+   link_design kabru_me_host
+   read_sdc kabru_me_host.sdc
+   report_checks -through [get_pins u_engine/vec_valid] -scenes SS -format full_clock_expanded
+
+and the GDS is read like this:
+
+.. code-block:: python
+
+   layout = klayout.db.Layout()
+   layout.read("kabru_me/kabru_me.gds")
+   top = layout.top_cells()[0]   # kabru_me
+   box = top.dbbox()             # (0,0;600,267.3)
+
+The check passes on the sixth pass, where the 831 pins of the abstract
+match the Liberty at every corner and the 20 items of the file and layout
+part pass. It refuses the fifth pass's abstract against the sixth pass's GDS,
+where 235 pin labels lie outside their LEF shapes.
+``tests/cases/handoff/bad_inputs.py`` runs it on a good pack and on copies
+with one defect each, all of which it must refuse:
+
+- a pin renamed in the LEF, or moved
+- a LEF SIZE that differs from the GDS
+- a GDS with another top cell
+- a func SDC with ``scan_en`` high
+- a missing SPEF
+- a Liberty cut short
+
+Estimated or unchecked
+----------------------
+
+- The SRAMs have a typical view only, which the SDC derates by 10% early
+  and late at every corner. The timing of every SRAM path, the SRAMs' power
+  (92.5 mW of the 198.3 mW, the macros' 173.4 mW less the tiles' 80.9 mW)
+  and the IR drop, which takes 2 mW per window bank and 1 mW per other SRAM,
+  are therefore estimates.
+- The engine's Liberty keeps the arcs as ``write_timing_model`` writes them,
+  since its inputs belong to two clocks. Its checks are scalars taken at no
+  input slew, and each output has one late clock-to-output table with the 5%
+  derate in it, which the chip takes for hold as well. Hold on the chip's
+  paths from the engine's outputs is therefore optimistic by about a tenth
+  of that arc (about 40 ps at FF), an estimate from the derates that has not
+  been measured.
+- The engine's Liberty is written with the flow's constraints, in which
+  ``scan_en`` and ``scan_mode`` are free, so it holds arcs for both. The chip
+  holds them low in functional mode, as the func SDC does.
+- The engine's views have not been compared with flat timing. The tile's
+  views have, within 4.9 ps at SS and 3.0 ps at FF on the sixth pass.
+- The kit has no antenna rules, so antennas are not checked.

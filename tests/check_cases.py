@@ -53,8 +53,10 @@ def main():
                 print(f"{name:<10} pass")
 
     # case folders that the generator no longer makes
+    # The hand-off read check's netlist and bad inputs are written by hand.
+    hand_written = {"__pycache__", "handoff"}
     for folder in sorted(CASES_ROOT.iterdir()):
-        if folder.is_dir() and folder.name not in generate.CASES and folder.name != "__pycache__":
+        if folder.is_dir() and folder.name not in generate.CASES and folder.name not in hand_written:
             failed += 1
             print(f"{folder.name:<10} FAIL  not made by generate.py")
 
