@@ -70,15 +70,15 @@
       "+test=workload",
       "+test=random_ready +seed=1",
       "+test=settings",
-      "+test=clk_reset +seed=1",
-      "+test=ring_reset +seed=1",
-      "+test=both_resets +seed=1",
+      "+test=clk_reset +seed=6 +start=clk_first +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=ring_reset +seed=3 +start=ring_first +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=both_resets +seed=4 +start=both +verilator+rand+reset+2 +verilator+seed+4",
       "+test=framing",
       "+test=early_tlast",
-      "+test=ring +seed=1",
+      "+test=ring +seed=5 +start=clk_first +verilator+rand+reset+2 +verilator+seed+5",
       "+test=small +seed=1",
       "+test=stalls +seed=2",
-      "+test=clk_reset +seed=2"
+      "+test=clk_reset +seed=2 +start=both +verilator+rand+reset+2 +verilator+seed+2"
     ]
   },
   "spec": "doc/specification.rst",

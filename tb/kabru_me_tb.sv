@@ -32,6 +32,12 @@ module kabru_me_tb;
   localparam real RING_HALF_PERIOD_NS = 5.0;
   localparam real RING_PHASE_NS = 2.25;          // keeps ring_clk edges off clk edges
   localparam real RING_ACCEPT_NS = 15.0;         // from a ring_clk falling edge to the accepting edge
+  localparam real EDGE_MARGIN_NS = 0.05;         // an asynchronous reset moves no closer than this to an edge
+  localparam int HANDSHAKE_FIRST = -30;          // reset sweeps, in clk cycles from the acceptance of an access
+  localparam int HANDSHAKE_LAST = 80;            // the four-phase handshake ends six ring_clk cycles after acceptance
+  localparam int RELEASE_FIRST = -10;            // release sweep, in clk cycles from the end of rst_n to acceptance
+  localparam int RELEASE_LAST = 50;
+  localparam int RELEASE_SETTLED = 40;           // a start accepted this long after rst_n ends must run
 
   // WINDOW SHAPES
   localparam int SHAPE_NORMAL = 0;               // 1 to 46 is a short window of that many beats
@@ -129,6 +135,9 @@ module kabru_me_tb;
   bit failed = 1'b0;
   longint cycle = 0;
   bit judging = 1'b0;
+  bit ring_judging = 1'b0;
+  string start_order = "";
+  logic [63:0] start_signature;                  // never written, so it shows the simulator's register start
 
   function automatic void fail(string reason);
     if (failed) return;
@@ -742,7 +751,7 @@ module kabru_me_tb;
     if (ring_port_closed && (ring_in_ready || ring_out_valid))
       fail($sformatf("ring port open while ring_rst_n holds it closed (ring_in_ready %b ring_out_valid %b)",
                      ring_in_ready, ring_out_valid));
-    if (judging) begin
+    if (ring_judging) begin
       if (ring_out_stalled && !ring_port_closed && (!ring_out_valid || leaving !== ring_out_held))
         fail("ring packet dropped or changed before ring_out_ready");
       if (out_fire) begin
@@ -835,8 +844,10 @@ module kabru_me_tb;
   // clk offset from the acceptance, before or after it.
   task automatic send_planned(packet_t packet, int offset, output realtime accept_ns);
     realtime push_ns;
+    int periods = 4;
+    while (2.0 * RING_HALF_PERIOD_NS * periods + RING_ACCEPT_NS + offset * period_ns < period_ns) periods++;
     @(negedge ring_clk);
-    push_ns = $realtime + 8.0 * RING_HALF_PERIOD_NS;
+    push_ns = $realtime + 2.0 * RING_HALF_PERIOD_NS * periods;
     accept_ns = push_ns + RING_ACCEPT_NS;
     planned_accepts = ring_accepted + 1;
     fork
@@ -1076,6 +1087,145 @@ module kabru_me_tb;
     ring_rst_n = 1'b1;
     wait_clk(150);
     judging = 1'b1;
+    ring_judging = 1'b1;
+  endtask
+
+  // POWER-ON AT MINIMUM LENGTHS
+  function automatic bit near_edge(realtime at);
+    realtime clk_phase = at - $floor(at / (period_ns / 2.0)) * (period_ns / 2.0);
+    realtime ring_phase = at - RING_PHASE_NS - $floor((at - RING_PHASE_NS) / RING_HALF_PERIOD_NS) * RING_HALF_PERIOD_NS;
+    return clk_phase < EDGE_MARGIN_NS || clk_phase > period_ns / 2.0 - EDGE_MARGIN_NS
+        || ring_phase < EDGE_MARGIN_NS || ring_phase > RING_HALF_PERIOD_NS - EDGE_MARGIN_NS;
+  endfunction
+
+  // The wait ends away from every clock edge, so that a reset input never
+  // changes in the time step of an edge that samples it.
+  task automatic wait_off_edges(int most_ns);
+    realtime target;
+    do target = $realtime + real'($urandom_range(100, 100 * most_ns)) / 100.0;
+    while (near_edge(target));
+    #(target - $realtime);
+  endtask
+
+  task automatic pulse_clk_reset(bit judge);
+    rst_n = 1'b0;
+    fork
+      #(CLK_RESET_CYCLES * period_ns) rst_n = 1'b1;
+      if (judge) begin
+        while (!clk_port_closed) @(negedge clk);
+        judging = 1'b1;
+      end
+    join
+  endtask
+
+  // A packet queued during ring_rst_n must be taken in the first cycle in
+  // which the node is ready, six cycles after the last low sample.
+  task automatic check_first_accept(longint first, int accepted, string what);
+    wait_ring_accepted(accepted + 1);
+    if (ring_accepted != accepted + 1 || ring_accept_cycle != first + RING_RESET_CYCLES + 6)
+      fail($sformatf("%s waiting through ring_rst_n accepted %0d ring cycles after the reset, expected %0d",
+                     what, ring_accept_cycle - first, RING_RESET_CYCLES + 6));
+  endtask
+
+  task automatic pulse_ring_reset();
+    longint first = ring_cycle;
+    int accepted = ring_accepted;
+    packet_t reply;
+    ring_rst_n = 1'b0;
+    fork
+      #(2.0 * RING_HALF_PERIOD_NS * RING_RESET_CYCLES) ring_rst_n = 1'b1;
+      begin
+        while (!ring_port_closed) @(negedge clk);
+        ring_judging = 1'b1;
+        ring_send_queue.push_back({1'b0, node_address(FRAME), 32'($urandom)});
+      end
+    join
+    reset_shadow_model();
+    check_first_accept(first, accepted, "FRAME read");
+    wait_ring_packet(reply);
+    if (reply !== {1'b0, 2'b10, NODE, FRAME, shadow_reset(0)})
+      fail($sformatf("reply %h to the FRAME read waiting through ring_rst_n from the start", reply));
+  endtask
+
+  task automatic pulse_both_resets();
+    longint first = ring_cycle;
+    int accepted = ring_accepted;
+    packet_t reply;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      #(CLK_RESET_CYCLES * period_ns) rst_n = 1'b1;
+      #(2.0 * RING_HALF_PERIOD_NS * RING_RESET_CYCLES) ring_rst_n = 1'b1;
+      begin
+        while (!clk_port_closed) @(negedge clk);
+        judging = 1'b1;
+      end
+      begin
+        while (!ring_port_closed) @(negedge clk);
+        ring_judging = 1'b1;
+        ring_send_queue.push_back({1'b0, node_address(FRAME), 32'($urandom)});
+      end
+    join
+    reset_shadow_model();
+    check_first_accept(first, accepted, "FRAME read");
+    wait_ring_packet(reply);
+    if (reply !== {1'b0, 2'b10, NODE, FRAME, shadow_reset(0)})
+      fail($sformatf("reply %h to the FRAME read waiting through both resets from the start", reply));
+  endtask
+
+  // The log names the start, and a start of zeros fails, since the run then
+  // lacks the simulator's random register start.
+  task automatic report_start();
+    string rest;
+    string kind = start_signature === '1 ? "all-ones" : "random";
+    if (!$value$plusargs($sformatf("verilator+seed+%0d%%s", seed), rest) || rest != "") begin
+      fail($sformatf("+start needs +verilator+seed+%0d, the seed of +seed=%0d", seed, seed));
+      return;
+    end
+    if (start_signature === '0) begin
+      fail("registers started at zero, so +start needs +verilator+rand+reset+2");
+      return;
+    end
+    $display("START %s from %s registers, signature %h, +verilator+seed+%0d given, req_data %h ring_out_data %h at %0t",
+             start_order, kind, start_signature, seed, req_data, ring_out_data, $realtime);
+  endtask
+
+  // The inputs start high, so that the random state runs before the resets,
+  // which are then applied at their minimum lengths at a random phase. The
+  // clk checks are on from the last rst_n, with window beats offered from its
+  // first cycle, and the ring checks from each ring_rst_n.
+  task automatic power_on_at_minimum();
+    reset_shadow_model();
+    clear_shapes();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    report_start();
+    probe_beats = 1'b1;
+    wait_off_edges(20);
+    case (start_order)
+      "both": pulse_both_resets();
+      "ring_first": begin
+        pulse_ring_reset();
+        wait_off_edges(200);
+        pulse_clk_reset(1'b1);
+      end
+      // The ring domain can start a bracket from its random state until its
+      // own reset, so a last rst_n follows that.
+      "clk_first": begin
+        pulse_clk_reset(1'b0);
+        wait_off_edges(200);
+        pulse_ring_reset();
+        wait_off_edges(200);
+        pulse_clk_reset(1'b1);
+      end
+      default: fail({"unknown start ", start_order});
+    endcase
+    @(negedge clk);
+    wait_clk(150);
+    probe_beats = 1'b0;
+    check_idle_status();
+    expect_register(IDENT, IDENT_VALUE);
+    check_shadows();
   endtask
 
   task automatic hold_clk_reset();
@@ -1125,6 +1275,44 @@ module kabru_me_tb;
     end
     ring_receive_queue.delete();
     ring_receive_time.delete();
+  endtask
+
+  // Accesses queued during a reset, a STATUS read if asked, the settings and
+  // a START, so that the START behind them runs the case and not the reset
+  // shadows. The first is taken in the node's first ready cycle.
+  task automatic reset_with_queued_start(bit both, bit with_status);
+    longint first = ring_cycle;
+    int accepted = ring_accepted;
+    packet_t reply;
+    if (ring_receive_queue.size() != 0) fail("ring packet that no access asked for");
+    begin_bracket();
+    bracket_settings = case_settings;
+    probe_beats = both;
+    fork
+      if (both) hold_both_resets();
+      else hold_ring_reset();
+      begin
+        while (ring_cycle < first + 3) @(negedge clk);
+        if (with_status) ring_send_queue.push_back({1'b0, node_address(STATUS), 32'($urandom)});
+        for (int i = 0; i < 4; i++) ring_send_queue.push_back({1'b1, node_address(FRAME + 8'(4 * i)), case_settings[i]});
+        ring_send_queue.push_back({1'b1, node_address(CONTROL), 32'h1});
+      end
+    join
+    probe_beats = 1'b0;
+    check_first_accept(first, accepted, with_status ? "STATUS read" : "FRAME write");
+    if (with_status) begin
+      wait_ring_packet(reply);
+      if (reply !== {1'b0, 2'b10, NODE, STATUS, 32'h0}) fail($sformatf("reply %h to the STATUS read waiting through the resets", reply));
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_ring_packet(reply);
+      if (reply !== {1'b1, 2'b10, NODE, FRAME + 8'(4 * i), case_settings[i]})
+        fail($sformatf("reply %h to a settings write waiting through the resets", reply));
+      shadow_model[i] = case_settings[i];
+    end
+    wait_ring_packet(reply);
+    if (reply !== {1'b1, 2'b10, NODE, CONTROL, 32'h1}) fail($sformatf("reply %h to the START waiting through the resets", reply));
+    finish_bracket(300);
   endtask
 
   // TEST: WORKLOAD
@@ -1277,10 +1465,8 @@ module kabru_me_tb;
     while (ring_cycle < first + RING_RESET_CYCLES) @(negedge clk);
     ring_rst_n = 1'b1;
     reset_shadow_model();
+    check_first_accept(first, accepted, "read");
     wait_ring_packet(reply);
-    if (ring_accepted != accepted + 1 || ring_accept_cycle != first + RING_RESET_CYCLES + 6)
-      fail($sformatf("read waiting through ring_rst_n accepted %0d ring cycles after the reset, expected %0d",
-                     ring_accept_cycle - first, RING_RESET_CYCLES + 6));
     if (reply !== {1'b0, 2'b10, NODE, FRAME, expected})
       fail($sformatf("reply %h to the read waiting through ring_rst_n", reply));
   endtask
@@ -1309,8 +1495,11 @@ module kabru_me_tb;
     end
     finish_bracket(300);
 
+    // a START waiting through ring_rst_n behind the settings
+    reset_with_queued_start(1'b0, 1'b0);
+
     // during a start crossing, from acceptance in the last open ring cycles on
-    for (int offset = -29; offset <= 60; offset += 3) begin
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) begin
       write_settings(case_settings);
       begin_bracket();
       send_planned({1'b1, node_address(CONTROL), 32'h1}, offset, accept_ns);
@@ -1335,7 +1524,7 @@ module kabru_me_tb;
     end
 
     // during a status read
-    for (int offset = -29; offset <= 80; offset += 4) begin
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) begin
       if (!bracket_active) begin
         write_settings(case_settings);
         start_bracket();
@@ -1388,7 +1577,7 @@ module kabru_me_tb;
     full_rate();
 
     // each cycle of a start crossing
-    for (int offset = -29; offset < 56; offset++) begin
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) begin
       write_settings(case_settings);
       begin_bracket();
       send_planned({1'b1, node_address(CONTROL), 32'h1}, offset, accept_ns);
@@ -1396,7 +1585,7 @@ module kabru_me_tb;
     end
 
     // each cycle of a status crossing, from a running bracket
-    for (int offset = -29; offset < 56; offset++) begin
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) begin
       full_rate();
       if ($urandom_range(0, 1)) begin
         request_ready_percent = 60;
@@ -1410,7 +1599,10 @@ module kabru_me_tb;
       both_resets_and_settle(accept_ns);
     end
 
+    // a STATUS read, the settings and a START waiting through both resets
     full_rate();
+    reset_with_queued_start(1'b1, 1'b1);
+
     write_settings(case_settings);
     start_bracket();
     finish_bracket(300);
@@ -1546,6 +1738,76 @@ module kabru_me_tb;
     probe_beats = 1'b0;
   endtask
 
+  // An error reply starts nothing, and the outcomes follow the offset in
+  // order: error replies, then ordinary ones, then starts that were taken.
+  task automatic sweep_start_against_clk_reset(int offset, inout bit error_seen, inout bit ordinary_seen, inout bit taken_seen);
+    packet_t reply;
+    realtime accept_ns;
+    begin_bracket();
+    send_planned({1'b1, node_address(CONTROL), 32'h1}, offset, accept_ns);
+    probe_beats = 1'b1;
+    hold_clk_reset();
+    check_planned(accept_ns);
+    wait_ring_packet(reply);
+    if (reply.write !== 1'b1 || reply.address[15] !== 1'b1 || reply.address[13:0] !== {NODE, CONTROL} || reply.data !== 32'h1)
+      fail($sformatf("reply %h to a START cut by rst_n", reply));
+    if (reply.address[14]) begin
+      if (request_count > 0) fail($sformatf("START answered with an error at offset %0d issued requests", offset));
+      if (ordinary_seen) fail($sformatf("START answered with an error at offset %0d, ordinarily at a shorter one", offset));
+      error_seen = 1'b1;
+    end else begin
+      ordinary_seen = 1'b1;
+    end
+    if (request_count > 0) taken_seen = 1'b1;
+    else if (taken_seen) fail($sformatf("START lost to rst_n %0d cycles after it, taken at a shorter offset", offset));
+    settle_after_clk_reset();
+    if (ring_receive_queue.size() != 0) fail("a second reply to one START");
+  endtask
+
+  task automatic wait_first_request(int cycles);
+    while (request_count == 0 && cycles > 0) begin
+      @(negedge clk);
+      cycles--;
+    end
+  endtask
+
+  // An access accepted lag cycles after rst_n ends. A STATUS read answers 0,
+  // with an error only while the node may still see the reset. A START either
+  // fails, or runs its whole bracket, or is lost while the release may hide it.
+  task automatic access_across_clk_release(bit start, int lag, inout bit ordinary_seen, inout bit taken_seen);
+    packet_t reply;
+    realtime accept_ns;
+    packet_t access = start ? {1'b1, node_address(CONTROL), 32'h1} : {1'b0, node_address(STATUS), 32'($urandom)};
+    if (start) begin_bracket();
+    send_planned(access, -lag - CLK_RESET_CYCLES, accept_ns);
+    probe_beats = 1'b1;
+    hold_clk_reset();
+    check_planned(accept_ns);
+    wait_ring_packet(reply);
+    probe_beats = 1'b0;
+    if (reply.write !== access.write || reply.address[15] !== 1'b1 || reply.address[13:0] !== access.address[13:0]
+        || reply.data !== (start ? 32'h1 : 32'h0))
+      fail($sformatf("reply %h to %s accepted %0d cycles after rst_n ended", reply, start ? "START" : "a STATUS read", lag));
+    if (reply.address[14]) begin
+      if (ordinary_seen) fail($sformatf("error reply %0d cycles after rst_n ended, ordinary at a shorter lag", lag));
+      if (lag >= RELEASE_SETTLED) fail($sformatf("error reply %0d cycles after rst_n ended", lag));
+    end else begin
+      ordinary_seen = 1'b1;
+    end
+    if (start && !reply.address[14]) wait_first_request(300);
+    if (start && request_count > 0) begin
+      if (reply.address[14]) fail($sformatf("START answered with an error %0d cycles after rst_n issued requests", lag));
+      taken_seen = 1'b1;
+      finish_bracket(0);
+    end else begin
+      if (start && !reply.address[14] && (taken_seen || lag >= RELEASE_SETTLED))
+        fail($sformatf("START lost %0d cycles after rst_n ended", lag));
+      bracket_active = 1'b0;
+      wait_clk(150);
+      check_idle_status();
+    end
+  endtask
+
   task automatic test_ring();
     logic [31:0] value;
     packet_t sent [$];
@@ -1553,6 +1815,8 @@ module kabru_me_tb;
     packet_t reply;
     logic [7:0] unmapped [8] = '{8'h1C, 8'h20, 8'h24, 8'h40, 8'h7C, 8'h80, 8'hC0, 8'hFC};
     bit ordinary_seen = 1'b0;
+    bit error_seen = 1'b0;
+    bit taken_seen = 1'b0;
     int count;
     longint fall_cycle;
 
@@ -1651,9 +1915,22 @@ module kabru_me_tb;
     check_running_status();
     finish_bracket(0);
 
-    // STATUS reads across rst_n
-    for (int offset = -14; offset <= 48; offset++) sweep_status_against_clk_reset(offset, ordinary_seen);
+    // STATUS reads and STARTs across rst_n
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++) sweep_status_against_clk_reset(offset, ordinary_seen);
     if (!ordinary_seen) fail("no STATUS read was answered before rst_n in the sweep");
+    ordinary_seen = 1'b0;
+    for (int offset = HANDSHAKE_FIRST; offset <= HANDSHAKE_LAST; offset++)
+      sweep_start_against_clk_reset(offset, error_seen, ordinary_seen, taken_seen);
+    if (!error_seen || !taken_seen) fail("the START sweep across rst_n did not reach both an error reply and a taken start");
+
+    // STATUS reads and STARTs across the end of rst_n
+    for (int access = 0; access < 2; access++) begin
+      ordinary_seen = 1'b0;
+      taken_seen = 1'b0;
+      for (int lag = RELEASE_FIRST; lag <= RELEASE_LAST; lag++) access_across_clk_release(access == 1, lag, ordinary_seen, taken_seen);
+      if (!ordinary_seen) fail("no access across the end of rst_n was answered without error");
+      if (access == 1 && !taken_seen) fail("no START across the end of rst_n ran");
+    end
 
     // reads accepted while rst_n is low
     fall_cycle = cycle;
@@ -1706,8 +1983,10 @@ module kabru_me_tb;
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("case=%s", case_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("start=%s", start_order));
     scan_noise = test_name != "workload";
-    power_on();
+    if (start_order == "") power_on();
+    else power_on_at_minimum();
 
     case (test_name)
       "workload": test_workload();
