@@ -335,9 +335,19 @@ internal-checks:
 internal-checks-mutants:
 	$(PYTHON) tests/internal/run.py --build $(BUILD)/checks/internal --mutants
 
+# CELL CENSUS
+# The top's cells by kind at placement, after the tree and at the end.
+.PHONY: top-cell-census
+
+top-cell-census: top-final
+	@for stage in 3_place 4_cts 6_final; do \
+	  $(call orfs,kabru_me,top) run RUN_SCRIPT=$(CURDIR)/checks/cell_census.tcl \
+	    RUN_LOG_NAME_STEM=check_cell_census_$$stage CENSUS_DB=$(BUILD)/kabru_me/results/$$stage.odb || exit 1; \
+	done
+
 # Every project check, each run to its end so that one failure hides no other.
 checks:
-	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures \
+	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures top-cell-census \
 	    top-flat-timing top-view-correlation top-rotator top-scan-flush; do \
 	  $(MAKE) --no-print-directory $$check || { echo "check $$check failed"; status=1; }; \
 	done; exit $$status
