@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, by working concrete
-cases through it: ordinary operation, limits and errors, and the budgets. Each
-row gives the failing case found in the plan, its severity, the fix now in the
-specification, and the test or run that must show it. A second reading of the
-plan added rows R-1 to R-3.
+The first design of Kabru-ME was reviewed against the requirements alone,
+by working concrete cases through it (ordinary operation, limits and errors,
+and the budgets). Every fix below is now in the specification, and the last
+column names the test or run that must show it. A second reading added rows
+R-1 to R-3.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,8 @@ plan added rows R-1 to R-3.
        of about 23 um, a spine of about 140 um and a die of about 600 x 250 um
        bring the cut to 76 to 81%.
      - global-route congestion of the top's trial placement, with the overflow
-       and the map around the rotator column in runs/
+       and the map around the rotator column in the run record "Top trial
+       placement"
    * - DR-6
      - 24,000 cells at 0.11 um2 in a 102 x 51 um tile sit at 61 to 71% once
        scan and the growth to routing are counted, not 58%.
@@ -75,7 +76,7 @@ plan added rows R-1 to R-3.
      - The tile is sized with 30% growth and its outline set from the trial
        synthesis count, so that it places at 58%.
      - tile trial synthesis and placement, with counts and utilization in
-       runs/
+       the run record "Tile trial synthesis and placement"
    * - R-1
      - After ``rst_n`` alone, windows requested before the reset arrive after
        it and are taken as answers to the new bracket's requests, because
@@ -83,7 +84,7 @@ plan added rows R-1 to R-3.
      - high
      - The interface requires the fetch engine to discard every accepted
        request and partial window while ``rst_n`` is low. The integration
-       notes repeat it for the fetch side.
+       notes repeat it for the fetch side (section Fetch engine).
      - bench run with ``rst_n`` in mid-window and with requests outstanding,
        whose fetch model discards them, followed by a bracket checked word by
        word
@@ -108,8 +109,11 @@ plan added rows R-1 to R-3.
      - bench run with ``rst_n`` swept over the cycles of a status crossing,
        and a read accepted while ``rst_n`` is low
 
-Smaller points taken into the specification: each bank set keeps its own slot
-index, a start while busy is refused and flagged, settings cross as held data
-from ring-side shadows, ``D`` is one more than the writer's write latency, the
-top's clock tree is balanced to the tile's Liberty insertion, and the tile's IR
-run is fed where the top's straps land on its M6.
+Smaller points were also taken into the specification:
+
+- each bank set keeps its own slot index
+- a start while busy is refused and flagged
+- settings cross as held data from ring-side shadows
+- ``D`` is one more than the writer's write latency
+- the top's clock tree is balanced to the tile's Liberty insertion
+- the tile's IR run is fed where the top's straps land on its M6

@@ -14,7 +14,7 @@ Tile
 ----
 
 The tile's outline is set from its trial synthesis and the growth measured
-through global route (runs/tile_trial.rst).
+through global route (run record "Tile trial synthesis and placement").
 
 - Synthesis gives 3,280 um2 of cells. Scan, placement, the clock tree and
   repair add 7.8%, so the placed tile holds about 3,540 um2.
@@ -29,8 +29,8 @@ through global route (runs/tile_trial.rst).
 - The tile routes on M1 to M6. Its rails are on M1 and M2, and its straps on
   M5 and M6. The M6 straps are the tile's supply pins.
 
-The first outline had 30% growth allowed, as the plan suggested, and ended at
-47.5%. We took the measured growth instead.
+The first outline allowed 30% growth and ended at 47.5%, so we took the
+measured growth instead.
 
 Rows and channels
 -----------------
@@ -50,13 +50,13 @@ Spine
 
 From west to east the spine holds:
 
-- the window writer, next to the window pins;
-- two columns of bank pairs (banks 0 to 3);
+- the window writer, next to the window pins
+- two columns of bank pairs (banks 0 to 3)
 - the rotator column, 40 um wide at the die's centre, with the two reference
-  buffers (16.72 x 84 um) on either side with their pins facing into it;
-- two more columns of bank pairs (banks 4 to 7);
+  buffers (16.72 x 84 um) on either side with their pins facing into it
+- two more columns of bank pairs (banks 4 to 7)
 - the reduction, the sequencer, the vector queue, the two vector-field
-  macros (16.72 x 42 um, 24 um from the east edge) and the ring node.
+  macros (16.72 x 42 um, 24 um from the east edge) and the ring node
 
 A bank pair is bank ``b`` of set 0 (MY) facing bank ``b`` of set 1 (R0)
 across a 12 um channel, since every pin of fakeram7_64x256 is on one edge.
@@ -75,7 +75,7 @@ and control bits, about 2,000 to 2,130 signals.
   after the router's adjustment and the SRAMs' supply vias.
 - A macro-free channel gives about 37 tracks per um on M2, M4 and M6.
 - Two 29.1 um channels and 93.6 um of banks give about 3,090 tracks, so the
-  cut runs at 65 to 69%, against 76 to 81% for the plan's 23 um channels.
+  cut runs at 65 to 69%, against 76 to 81% for 23 um channels.
 
 Global-route congestion at this cut decides the final height, and is
 recorded with each top-level run.
@@ -151,7 +151,7 @@ the gated nets, and ``ring_clk`` with its gated nets (``-clk_nets``), and
 builds each of them on its own, from the gate down for a gated net.
 
 After the tree, ``flow/top/post_cts.tcl`` measures each branch at the slow
-corner: the delay from its root (tap, gate, SRAM feed or tile pin) to the
+corner as the delay from its root (tap, gate, SRAM feed or tile pin) to the
 mean arrival at its sinks. Each branch is then padded with BUFx2 ahead of
 its root until it arrives at its target. Branches on one net first share a
 chain for the delay that all of them need. The targets are:
@@ -215,8 +215,8 @@ at SS, and at FF the rotator had +89 ps of hold and the tile outputs
 the fifth pass). A later tile clock would help it further, but the tile
 outputs' setup into the reduction has no more room to give, and at FF the
 tile outputs' hold would gain while the rotator's hold, with 89 ps, would
-lose. We therefore set ``s = 0`` at SS: each tile's clock pin arrives ``L``
-(211.7 ps) before the registers' target, and the script reads ``L`` from
+lose. We therefore set ``s = 0`` at SS, so each tile's clock pin arrives
+``L`` (211.7 ps) before the registers' target. The script reads ``L`` from
 the tile's slow view.
 
 Results on the fifth pass's placement

@@ -237,7 +237,8 @@ Vector word
    * - 13:8
      - block y
    * - 14
-     - framing error: the block's window was not 47 beats ending in ``win_tlast``
+     - framing error (the block's window was not 47 beats ending in
+       ``win_tlast``)
    * - 15
      - zero
    * - 24:16
@@ -266,9 +267,9 @@ A packet is (``write``, ``addr``, ``data``). The address is split as follows.
    * - bits
      - field
    * - 15
-     - reply: set on a packet that a node has served
+     - reply, set on a packet that a node has served
    * - 14
-     - error: set with reply when the access was not carried out
+     - error, set with reply when the access was not carried out
    * - 13:8
      - node, 6'h01 for Kabru-ME
    * - 7:0
@@ -284,7 +285,7 @@ written data. A read that fails returns data 0.
 An access fails (reply and error set) when the register does not exist, a
 read-only register is written, or the access needs the ``clk`` domain while
 that domain is in reset or enters reset before answering. A write of the
-``START`` bit while a bracket runs is carried out as a refusal: the reply is
+``START`` bit while a bracket runs is carried out as a refusal. The reply is
 ordinary, and the sticky ``start_refused`` flag is set in ``STATUS``.
 
 ``ring_in_ready`` is low while the ring domain is in reset, including the
@@ -338,8 +339,8 @@ Registers
      - ``CONTROL``
      - W
      - 0
-     - bit 0 ``START``: write 1 to start a bracket with the current settings.
-       Reads return 0.
+     - bit 0 ``START``, written as 1 to start a bracket with the current
+       settings. Reads return 0.
    * - 0x04
      - ``STATUS``
      - R
@@ -396,8 +397,8 @@ Where requests meet
    * - ``START`` written while a bracket runs
      - refused, ``start_refused`` set, the running bracket goes on
    * - settings written while a start is crossing
-     - the crossing carries the values held when ``START`` was accepted; the
-       write lands in the shadow for the next start
+     - the crossing carries the values held when ``START`` was accepted, and
+       the write lands in the shadow for the next start
    * - ``STATUS`` read while ``rst_n`` is low or falls before the reply
      - one reply with error set and data 0
    * - ring packet for another node while an access is being served
@@ -406,12 +407,12 @@ Where requests meet
      - the ``clk`` side abandons the crossing; the start is lost unless it
        had already been taken, and the bracket it started goes on
    * - ``rst_n`` while a start is crossing
-     - the start is lost; the bracket does not run. The ring reply had
+     - the start is lost, and the bracket does not run. The ring reply had
        already left when the start was accepted
    * - window beat while no request is outstanding
      - not accepted (``win_tready`` low)
    * - ``req_ready`` and ``vec_ready`` in the same cycle
-     - independent; each port transfers on its own handshake
+     - independent, and each port transfers on its own handshake
    * - ``rst_n`` with requests outstanding or a window part-delivered
      - the engine forgets them. The fetch engine must discard every accepted
        request and every partial window while ``rst_n`` is low, so that an

@@ -10,9 +10,9 @@ macro at 1.0 GHz (SS, 0.63 V, 100 C) built from eight copies of one hardened
 search tile (``kabru_tile``) and a top level (``kabru_me``) that holds twenty
 SRAMs, the rotator, the reduction and the control.
 
-Ports, word layouts and registers are given in the interface document. The
-reference model in ``model/`` is bit-exact with this text, and where the two
-differ this text wins.
+Ports, word layouts and registers are given in the Kabru-ME interface
+document. The reference model in ``model/`` is bit-exact with this text, and
+where the two differ this text wins.
 
 Parameters
 ----------
@@ -37,7 +37,7 @@ Parameters
      - from the last beat's handshake to ``vec_valid``
    * - largest frame
      - 64 x 64 blocks
-     - at level 0; 16 x 16 at level 1, 4 x 4 at level 2
+     - at level 0, with 16 x 16 at level 1 and 4 x 4 at level 2
 
 Pixel conversion
 ----------------
@@ -118,11 +118,11 @@ horizontal offsets ``dx = k h + j - 8`` for lanes ``j`` of 0 to h - 1. Lane
    * - ``in_first``
      - in
      - 1
-     - first row of a pass: the accumulators restart
+     - first row of a pass, on which the accumulators restart
    * - ``in_last``
      - in
      - 1
-     - last row of a pass: the pass result follows
+     - last row of a pass, after which the pass result follows
    * - ``in_window``
      - in
      - 8 (h + 15)
@@ -226,13 +226,13 @@ read in the same cycle.
 The window writer holds ``win_tready`` low:
 
 - for a block's 47th beat, until the cycle ``S(n-1) + 60``, so that a
-  well-formed block always has ``S(n) = L(n) + 4``;
+  well-formed block always has ``S(n) = L(n) + 4``
 - for a block's first beat, until its set's previous search has issued its
-  last read, ``S(n-2) + 63``;
+  last read, ``S(n-2) + 63``
 - for a block's first beat, while the vector queue could not hold the vectors
-  of the blocks already accepted and this one;
-- while no issued request is waiting for its window;
-- while the ``clk`` domain is in reset, and during its release.
+  of the blocks already accepted and this one
+- while no issued request is waiting for its window
+- while the ``clk`` domain is in reset, and during its release
 
 A well-formed block's vector is valid on ``vec_*`` exactly 78 cycles after
 the cycle of its last beat's handshake, when the vector queue is empty and
@@ -324,8 +324,8 @@ Minimum lengths, with both clocks running:
      - reason
    * - ``rst_n``
      - 32 ``clk`` cycles (32 ns)
-     - the ring domain must sample the ``clk`` reset flag: three ``ring_clk``
-       periods cover the sampling edge and the synchroniser
+     - the ring domain must sample the ``clk`` reset flag, and three
+       ``ring_clk`` periods cover the sampling edge and the synchroniser
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (40 ns)
      - the synchroniser's four stages, which also cover the ``clk`` side's

@@ -80,8 +80,8 @@ SRAMs out does not move the mean by 0.1 ps.
 Results
 -------
 
-Worst slacks of the check, and the hold slack of the path above where the
-end-point report lists it. The sign-off figures are those of the fifth-pass
+The table gives the worst slacks of the check, and the hold slack of the
+path above where the end-point report lists it. The sign-off figures are those of the fifth-pass
 sign-off run.
 
 .. list-table::
@@ -252,8 +252,9 @@ flop, and sign-off to the tile's pin against its view.
 Failures seen
 -------------
 
-A port delay counted from a tile flop (the SDC that the case generator writes
-with ``--flat-tile-reference``, read in place of the top SDC)::
+The check fails on a port delay counted from a tile flop (the SDC that the
+case generator writes with ``--flat-tile-reference``, read in place of the
+top SDC)::
 
    flat_timing func slow: FAIL port delays count from u_tile_0/costs_done$_SDFF_PN0_/CLK, inside a tile or an SRAM (.../flat_func_slow.sdc)
 

@@ -1,12 +1,13 @@
 Tile sign-off, first full runs
 ==============================
 
-``signoff run signoff/kabru_tile.toml -j 8 --out build/signoff/kabru_tile``
-on the routed tile (``make tile-final``), three times. The second run was
-stopped by hand because its bench build had not finished in 60 minutes while
-the bench was being edited, and is not counted.
+We ran ``signoff run signoff/kabru_tile.toml -j 8 --out
+build/signoff/kabru_tile`` on the routed tile (``make tile-final``) three
+times. The second run was stopped by hand because its bench build had not
+finished in 60 minutes while the bench was being edited, and is not counted.
 
-The first run failed on slack, sdc, mutants and record.
+The first run failed on slack, sdc, mutants and record. The slack and sdc
+failures were these.
 
 - ``hold/func/FF: -0.002063 ns, in_window[22] to row_window[22]$_DFF_P_/D;
   3 of 3633 endpoints miss``. The input flops hang on a branch about 25 ps

@@ -1,8 +1,8 @@
 Tile trial synthesis and placement
 ==================================
 
-The first runs of ``kabru_tile`` at full size, at 1.0 ns with scan flops
-and the RTL's clock gates in, through global route. Commands were
+These are the first runs of ``kabru_tile`` at full size, at 1.0 ns with
+scan flops and the RTL's clock gates in. They went through global route with
 ``make tile-grt NUM_CORES=8`` on the commit that added the tile flow.
 
 Lane count
@@ -88,8 +88,8 @@ after global route is small (+0.98 ps).
 Global route found no overflow (M2 56.6%, M3 47.4%, M4 22.1%). SLVT is 0 at
 placement and 34 cells (0.12%) after global route.
 
-What failed
------------
+Failed or not run
+-----------------
 
 - The first synthesis put 35% of the cells in SLVT, because ABC takes it
   wherever it is no larger. Synthesis now maps without SLVT, and repair may
@@ -100,6 +100,6 @@ What failed
   case analysis. The flow SDC gives paths from it ten cycles, which sign-off
   does not see, since its modes set ``scan_en`` by case analysis.
 
-Not run: detailed route, sign-off, IR drop.
+Detailed route, sign-off and IR drop were not run.
 
-The routed tile is in ``tile_final.png``.
+The routed tile is in runs/tile_final.png.

@@ -40,9 +40,10 @@ boundary. The view had four faults.
   for 1.3 fF, and ``clk`` 16.4 fF for 11.4 fF. The top's weak drivers were
   slowed by it, by 24 ps on the OR4x1 in front of ``u_tile_1/in_window[157]``.
 
-One path at SS with the pass-5 view, slacks and arrivals in ps. Top is the
-arrival at the last top pin before the tile, tile the time from there to the
-endpoint, tile clock the capture clock from the last top clock pin.
+The block below splits one path at SS with the pass-5 view (slacks and
+arrivals in ps). Top is the arrival at the last top pin before the tile, tile
+is the time from there to the endpoint, and tile clock is the capture clock
+from the last top clock pin.
 
 ::
 
@@ -95,8 +96,8 @@ endpoints of each group and the hierarchical one times the same start, tile
 pin and end, prints the table and fails if any slack differs by more than
 5 ps. Groups are setup and hold from the bank read and reference registers
 through the tile inputs, and setup and hold from the tile outputs into the
-top's registers. Worst slacks and the largest difference, in ps, on the
-pass-5 databases:
+top's registers. The table gives the worst slacks and the largest
+difference, in ps, on the pass-5 databases.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +157,8 @@ pass-5 databases:
      - +12.9
      - +1.6
 
-Lines from the check at SS with the new view (slacks and differences in
-ps, hier less flat for each part)::
+These lines come from the check at SS with the new view (slacks and
+differences in ps, hier less flat for each part)::
 
   path           crossing                end                                 hier     flat     difference top   tile    after clock_top clock_tile check crpr
   rotator_setup  u_tile_4/in_window[9]   u_tile_4/row_window[9]$_DFF_P_/D    -32.219  -35.934  +3.7       +0.0  -184.6  +0.0  +0.0      -216.7     +35.8 +0.0
@@ -180,8 +181,8 @@ Tile input slew
 ---------------
 
 With the committed top SDC, which sets no slew limit of its own, the pass-5
-view left every tile input unchecked. ``report_check_types -max_slew
--violators`` in sta at SS, on the pass-5 top with its SPEF:
+view left every tile input unchecked. We ran ``report_check_types
+-max_slew -violators`` in sta at SS on the pass-5 top with its SPEF.
 
 .. list-table::
    :header-rows: 1

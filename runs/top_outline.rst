@@ -1,10 +1,10 @@
 Top outline
 ===========
 
-The top's outline as measured on its routed database by
-``checks/design_figures.tcl`` (``make top-figures``), for the limits to take
-up at RTL freeze. The floorplan sets it, and the third and fourth passes
-measured the same.
+The floorplan sets the top's outline. We measured it on the routed
+database with ``checks/design_figures.tcl`` (``make top-figures``) for the
+limits to take up at RTL freeze, and the third and fourth passes measured the
+same.
 
 .. list-table::
    :header-rows: 1

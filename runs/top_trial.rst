@@ -1,11 +1,10 @@
 Top trial placement
 ===================
 
-Trial placements of ``kabru_me`` at full size, with ``make top-place
-NUM_CORES=4`` and ``make top-report NUM_CORES=4``. Synthesis gave 35,490
-standard cells (3,854 flops, 41 clock gates) plus eight tiles and twenty
-SRAMs. The slack figures are the flow's own, at the slow corner, without a
-clock tree.
+We placed ``kabru_me`` at full size with ``make top-place NUM_CORES=4`` and
+``make top-report NUM_CORES=4``. Synthesis gave 35,490 standard cells (3,854
+flops, 41 clock gates) plus eight tiles and twenty SRAMs. The slack figures
+are the flow's own, at the slow corner, without a clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +48,8 @@ Congestion
 
 Global route found no overflow in any run. With 23 um channels (run C) about
 2,250 wires crossed the bank column next to the rotator, 85% of the tracks
-estimated in the floorplan document, and the congestion map was near full in
+estimated in Floorplan and clocking (section Rotator cut), and the congestion
+map was near full in
 the rotator column and at the mouths of the tile-bus channels. With 29.1 um
 channels (run D) the cut carried about 2,180 wires, 71% of its tracks. The
 hotspot inside the rotator column did not move, since it comes from the
@@ -70,8 +70,8 @@ in the RTL: ``win_tvalid`` feeds control logic before any register, and must
 be registered at the west edge first. Run C also showed paths into the
 in-flight queue head and the vector queue.
 
-What failed
------------
+Failed or not run
+-----------------
 
 - The shared flop swap stopped at the SRAMs, which odb reports as sequential,
   and the shared stitcher numbers chains from 0. The top has its own versions
@@ -83,4 +83,4 @@ What failed
 - pdngen warns 122 times each of PDN-0110 and PDN-0195 where an M5 strap runs
   along an SRAM edge.
 
-Not run: clock tree, hold repair, routing, IR, DRC.
+The clock tree, hold repair, routing, IR drop and DRC were not run.
