@@ -117,3 +117,40 @@ Smaller points were also taken into the specification:
 - ``D`` is one more than the writer's write latency
 - the top's clock tree is balanced to the tile's Liberty insertion
 - the tile's IR run is fed where the top's straps land on its M6
+
+RTL review
+----------
+
+A reading of the RTL against the specification's block schedule found one
+piece of dead logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - RTL-1
+     - The search control keeps two entries for closed blocks that wait for
+       the search, and its comment expects a short block to close while its
+       predecessor still waits. The block schedule rules this out. A block
+       waits only behind the running search of the block before it. If block
+       n - 1 waits behind the search of block n - 2, it launches at
+       ``S(n-2) + 62`` for its first read at ``S(n-2) + 64``. Block n fills
+       the same set as block n - 2, so its first beat is taken at
+       ``S(n-2) + 63`` at the earliest, and its close reaches the search
+       control a cycle after its last beat, when block n - 1 has already
+       launched. ``waiting_valid[1]`` is never set, and the second entry's
+       tag, set, slot and error registers and the branch that moves them to
+       the first entry are dead logic.
+     - low
+     - Remove the second entry and correct the comment at the next RTL
+       change. Until then the entry stays, and mutant 106 in its slot stays a
+       listed miss of the bench, since no input reaches it.
+     - the internal check ``one_waiting_block`` in every bench run, and the
+       proof of the same name for every input sequence with resets of the
+       specified length, in the run record "Mutant survivors" (section Clock
+       gates in reset and the second waiting entry)

@@ -206,3 +206,171 @@ Open items:
 - The macro enable rule rests on the statement of work's call for clock
   gating throughout. No document states in so many words that an idle macro
   is disabled.
+
+Clock gates in reset and the second waiting entry
+-------------------------------------------------
+
+The internal checks now judge every clock gate of the engine in reset, as the
+specification's section on resets and the fix of DR-2 in the design review
+require, and the second waiting entry is proved never to fill. This closes
+the first and the fourth open item above.
+
+At every edge where a module's reset is low, each of its gates must have
+``ENA`` high. The tile also gets a rule out of reset, because four of its
+five control survivors hold a gate open, which no reset check can see. Its
+expected enables are counted from the tile's own ``in_valid`` and
+``in_last``, not from its valid flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - gates
+     - rule
+   * - ``writer_gates_in_reset``
+     - the window writer's input, stage and write gates
+     - ``ENA`` high while ``rst_n`` is low
+   * - ``inflight_gates_in_reset``
+     - the in-flight queue's 16 entry gates and its request gate
+     - as above
+   * - ``vector_gates_in_reset``
+     - the vector queue's 4 entry gates and its port gate
+     - as above
+   * - ``reduction_gates_in_reset``
+     - the reduction's pair and best gates
+     - as above
+   * - ``tile_gates_in_reset``
+     - the five gates of each of the eight tiles
+     - as above
+   * - ``tile_gate_enable``
+     - the same gates out of reset
+     - terms, sums and costs open exactly one, two and three cycles after a
+       row is on the tile's inputs, finalists and result four and five
+       cycles after a pass's last row
+   * - ``ring_gates_in_reset``
+     - the ring node's six gates
+     - ``ENA`` high while the ring logic reset is low, judged on ``ring_clk``
+
+The second waiting entry of the search control cannot be filled, and the
+specification's block schedule is the reason. A block waits only behind the
+running search of the block before it, since an idle search control launches
+it at once. If block n - 1 waits behind the search of block n - 2, it launches
+at ``S(n-2) + 62`` for its first read at ``S(n-2) + 64``. Block n fills the
+same set as block n - 2, so its first beat is taken at ``S(n-2) + 63`` at the
+earliest, and its close reaches the search control a cycle after its last
+beat, when block n - 1 has already launched. No case folder can therefore
+fill the entry. It is taken to the design review as dead logic (RTL-1), and
+the RTL stays as it is.
+
+This is now proved as well as simulated. ``kabru_schedule_proof.sv`` holds
+the window writer, the search control and the clk reset synchroniser with
+window beats, requests, vector pops, resets, ``scan_mode`` and starts left
+free, and ``one_waiting_block.sby`` proves with PDR that ``waiting_valid[1]``
+stays low after the first reset. One thing is assumed: a start comes only
+while no block is open, waiting or being searched, which holds because a
+start is accepted only while busy is low. Without it a start in mid-window
+sends the next block to a busy set, and the proof fails. A cover task
+reaches a block waiting behind a running search, so the assumption does not
+hide the case. The script ties the harness's undriven wires to the modules'
+own registers after flattening, so the RTL is read unchanged. ``run.py``
+runs the proof on the RTL and on two copies.
+
+Runs
+~~~~
+
+The commands were::
+
+    make internal-checks
+    python3 tests/internal/run.py --build DIR --threads 2 --only 3 16 100 106 tile93 tile96 tile102 tile106 tile108 release writer_reset inflight_reset vector_reset reduction_reset ring_reset
+    python3 tests/internal/run.py --build DIR --threads 2 --runs ...
+
+All ran on the RTL of commit "Hand-off: one SDC per sign-off mode, a read
+check as integration reads the views, input slew limit in the engine's
+Liberty, integration notes" and the bench of commit "Bench: resets at their
+minimum lengths from random registers, every cycle of both ring handshakes,
+accesses in the first cycle after each reset". ``make internal-checks``
+passed (12 of 12 runs, proof and cover PASS, 197 s with a fresh build). Each
+copy in the second command is a build of about 2.5 minutes with 2 threads,
+and the command took 2758 s. The proof column comes from the harness as it
+stands, run on the RTL and on the two copies after that command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - bench runs
+     - checks that fired
+     - proof
+   * - RTL as it stands
+     - 12 of 12 pass
+     - none
+     - PASS, cover reached
+   * - 3, 16, 100 (top survivors)
+     - caught in 12 of 12 each
+     - as before
+     -
+   * - 106, the second entry's slot
+     - not caught, all 12 pass
+     - none
+     - PASS
+   * - tile 93, cost gate closed in reset
+     - caught in 12 of 12
+     - ``tile_gates_in_reset``
+     -
+   * - tile 96, ``terms_valid`` stuck at 1
+     - caught in 12 of 12
+     - ``tile_gate_enable`` (sums and costs gates)
+     -
+   * - tile 102 and tile 106, terms gate always open
+     - caught in 12 of 12 each
+     - ``tile_gate_enable``
+     -
+   * - tile 108, result gate always open
+     - caught in 12 of 12
+     - ``tile_gate_enable``
+     -
+   * - no reset term in the writer's stage gate
+     - caught in 12 of 12
+     - ``writer_gates_in_reset`` alone
+     -
+   * - no reset term in the in-flight queue's request gate
+     - caught in 12 of 12
+     - ``inflight_gates_in_reset`` alone
+     -
+   * - no reset term in the vector queue's entry gates
+     - caught in 12 of 12
+     - ``vector_gates_in_reset`` alone
+     -
+   * - no reset term in the reduction's best gate
+     - caught in 12 of 12
+     - ``reduction_gates_in_reset`` alone
+     -
+   * - no reset term in the ring node's penalty gate
+     - caught in 12 of 12 (the bench alone fails 5)
+     - ``ring_gates_in_reset`` alone
+     -
+   * - a set released at a count of 56
+     - caught in 1 of 12 (``early_tlast``)
+     - ``one_waiting_block``
+     - FAIL, counterexample at step 114
+
+The bench alone passed on every reset-term copy but the ring node's, so these
+faults are seen only inside the design. On the RTL, ``one_waiting_block``
+judged 705,151 cycles in the 12 runs. It also held in 60 further runs with
+``--runs`` (seeds 2 to 9 of ``random_ready`` and ``stalls``, 3 to 8 of
+``clk_reset``, 2 to 4 of ``both_resets``, ``ring_reset``, ``ring`` and
+``small``, ``early_tlast``, ``framing`` and ``workload`` on the four 8 x 8
+cases, ``random_ready`` and ``stalls`` on five more cases, and four runs
+from random registers), with 2,798,711 cycles judged and all 60 runs
+passing. No check fired in any run of the RTL.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+- Top, mutant 106. No input sequence reaches the faulty branch, as the proof
+  shows, so no test can kill it. It stays a listed miss of the bench, and
+  ``make internal-checks-mutants`` ends with FAIL on it.
+- Signoff's mutants check runs the project's bench alone, so its figures are
+  unchanged: 28 of 30 and 18 of 20 for the top, 30 of 30 and 15 of 20 for
+  the tile. Mutants 3, 16 and 100 of the top and the tile's five control
+  survivors are caught only by the internal checks.

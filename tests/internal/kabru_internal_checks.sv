@@ -19,6 +19,11 @@ package kabru_internal_checks_pkg;
     if (fired[name] <= 3) $display("CHECK FAIL %s at %0.3f ns in %s: %s", name, $realtime, place, text);
   endfunction
 
+  function automatic void open_in_reset(string name, string place, logic enable);
+    look(name);
+    if (enable !== 1'b1) fail(name, place, "closed while its domain is in reset");
+  endfunction
+
 endpackage
 
 // MACRO ENABLE
@@ -140,6 +145,156 @@ module kabru_search_control_check
 
 endmodule
 
+// GATES IN RESET
+// Every clock gate is held open while its domain is in reset (the specification's section on resets),
+// so that the registers behind it see every reset edge.
+module kabru_writer_gate_check
+  import kabru_internal_checks_pkg::*;
+(
+  input logic clk,
+  input logic rst_n
+);
+
+  string place;
+
+  initial place = $sformatf("%m");
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      open_in_reset("writer_gates_in_reset", {place, ", gate u_input_gate"}, u_input_gate.u_icg.ENA);
+      open_in_reset("writer_gates_in_reset", {place, ", gate u_stage_gate"}, u_stage_gate.u_icg.ENA);
+      open_in_reset("writer_gates_in_reset", {place, ", gate u_write_gate"}, u_write_gate.u_icg.ENA);
+    end
+  end
+
+endmodule
+
+// The in-flight and vector queues have a gate per entry and one for the port register.
+module kabru_queue_gate_check
+  import kabru_internal_checks_pkg::*;
+#(
+  parameter string CHECK = "",
+  parameter string PORT_GATE = "",
+  parameter int    ENTRIES = 1
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic port_gate_enable
+);
+
+  string              place;
+  logic [ENTRIES-1:0] entry_enable;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_gate
+    assign entry_enable[i] = g_entry[i].u_gate.u_icg.ENA;
+  end
+
+  initial place = $sformatf("%m");
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < ENTRIES; i++) open_in_reset(CHECK, $sformatf("%s, gate g_entry[%0d].u_gate", place, i), entry_enable[i]);
+      open_in_reset(CHECK, {place, ", gate ", PORT_GATE}, port_gate_enable);
+    end
+  end
+
+endmodule
+
+module kabru_reduction_gate_check
+  import kabru_internal_checks_pkg::*;
+(
+  input logic clk,
+  input logic rst_n
+);
+
+  string place;
+
+  initial place = $sformatf("%m");
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      open_in_reset("reduction_gates_in_reset", {place, ", gate u_pair_gate"}, u_pair_gate.u_icg.ENA);
+      open_in_reset("reduction_gates_in_reset", {place, ", gate u_best_gate"}, u_best_gate.u_icg.ENA);
+    end
+  end
+
+endmodule
+
+// The ring node's gates are in the ring_clk domain and follow its own reset.
+module kabru_ring_gate_check
+  import kabru_internal_checks_pkg::*;
+(
+  input logic ring_clk,
+  input logic ring_rst_n
+);
+
+  string place;
+
+  initial place = $sformatf("%m");
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_header"}, u_gate_header.u_icg.ENA);
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_data"}, u_gate_data.u_icg.ENA);
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_frame"}, u_gate_frame.u_icg.ENA);
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_ref_conv"}, u_gate_ref_conv.u_icg.ENA);
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_bracket_conv"}, u_gate_bracket_conv.u_icg.ENA);
+      open_in_reset("ring_gates_in_reset", {place, ", gate u_gate_penalty"}, u_gate_penalty.u_icg.ENA);
+    end
+  end
+
+endmodule
+
+// TILE GATES
+// Out of reset a tile's gate opens exactly in the cycles in which its stage
+// holds a row (terms, sums, costs) or a pass end (finalists, result). Both
+// are counted here from the tile's own in_valid and in_last.
+module kabru_tile_gate_check
+  import kabru_internal_checks_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic in_valid,
+  input logic in_last
+);
+
+  localparam int GATES = 5;
+
+  string            place;
+  string            gate_names [GATES] = '{"u_gate_terms", "u_gate_sums", "u_gate_costs", "u_gate_finalists", "u_gate_result"};
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] expected;
+  logic [4:0]       row_q;                 // in_valid at the last five edges
+  logic [4:0]       end_q;                 // in_valid && in_last at the last five edges
+  logic [5:0]       out_of_reset = '0;     // rst_n at the last six edges
+  logic             reset_seen = 1'b0;
+
+  assign gate_enable = {u_gate_result.u_icg.ENA, u_gate_finalists.u_icg.ENA, u_gate_costs.u_icg.ENA,
+                        u_gate_sums.u_icg.ENA, u_gate_terms.u_icg.ENA};
+  assign expected = {end_q[4], end_q[3], row_q[2], row_q[1], row_q[0]};
+
+  initial place = $sformatf("%m");
+
+  // The pipeline's valid flags restart in reset, so a gate is judged on the
+  // inputs only once six edges have passed out of reset.
+  always @(posedge clk) begin
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (!rst_n) begin
+        open_in_reset("tile_gates_in_reset", {place, ", gate ", gate_names[gate]}, gate_enable[gate]);
+      end else if (reset_seen && &out_of_reset) begin
+        look("tile_gate_enable");
+        if (gate_enable[gate] && !expected[gate]) fail("tile_gate_enable", {place, ", gate ", gate_names[gate]}, "open with nothing in its stage");
+        if (!gate_enable[gate] && expected[gate]) fail("tile_gate_enable", {place, ", gate ", gate_names[gate]}, "closed with a row in its stage");
+      end
+    end
+    if (!rst_n) reset_seen <= 1'b1;
+    row_q <= {row_q[3:0], in_valid};
+    end_q <= {end_q[3:0], in_valid && in_last};
+    out_of_reset <= {out_of_reset[4:0], rst_n};
+  end
+
+endmodule
+
 // SUMMARY
 // Every run prints one line per check, so that a check that never looked
 // is told apart from one that passed.
@@ -186,6 +341,48 @@ bind kabru_search_control kabru_search_control_check u_check (
   .clk           (clk),
   .rst_n         (rst_n),
   .waiting_valid (waiting_valid)
+);
+
+bind kabru_window_writer kabru_writer_gate_check u_gate_check (
+  .clk   (clk),
+  .rst_n (rst_n)
+);
+
+bind kabru_inflight_queue kabru_queue_gate_check #(
+  .CHECK     ("inflight_gates_in_reset"),
+  .PORT_GATE ("u_request_gate"),
+  .ENTRIES   (DEPTH)
+) u_gate_check (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .port_gate_enable (u_request_gate.u_icg.ENA)
+);
+
+bind kabru_vector_queue kabru_queue_gate_check #(
+  .CHECK     ("vector_gates_in_reset"),
+  .PORT_GATE ("u_port_gate"),
+  .ENTRIES   (DEPTH)
+) u_gate_check (
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .port_gate_enable (u_port_gate.u_icg.ENA)
+);
+
+bind kabru_reduction kabru_reduction_gate_check u_gate_check (
+  .clk   (clk),
+  .rst_n (rst_n)
+);
+
+bind kabru_tile kabru_tile_gate_check u_gate_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .in_valid (in_valid),
+  .in_last  (in_last)
+);
+
+bind kabru_ring_node kabru_ring_gate_check u_gate_check (
+  .ring_clk   (ring_clk),
+  .ring_rst_n (ring_rst_n)
 );
 
 bind kabru_me kabru_internal_summary u_internal_summary ();
