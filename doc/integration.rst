@@ -108,8 +108,8 @@ which sign-off measures with the driving buffer in front of the pin (about
 The chip's flops that face the engine must therefore see the edge about the
 mean arrival later than the engine's clock pin. A flop clocked at the pin
 itself misses hold into the engine. In the read check below, the host's flop
-misses it on ``req_ready`` by 268.5 ps at SS and 211.4 ps at FF, and on
-``ring_out_ready`` by 21.3 ps and 32.1 ps.
+misses it on ``req_ready`` by 292.7 ps at SS and 228.1 ps at FF, and on
+``ring_out_ready`` by 25.6 ps and 36.2 ps.
 
 Port timing
 -----------
@@ -371,6 +371,91 @@ below.
 The tile's folder holds the same set for ``kabru_tile``, for timing the
 engine flat.
 
+The engine's Liberty times each data port against its own clock, the clock
+of the port's budget in the SDC. The ``ring_*`` ports, ``scan_in[36]`` and
+``scan_out[36]`` belong to ``ring_clk``, and every other port to ``clk``.
+
+- Setup and hold are tables over the input's slew (5 to 500 ps) and the
+  clock pin's slew (5 to 150 ps), taken with the engine's derates and no
+  clock uncertainty.
+- Each output has a late and an early clock-to-output arc over its load
+  (1.44 to 92.16 fF) and the clock pin's slew, taken at derates of 1, so
+  that the chip's own derates apply. The arcs carry the conditions ``clk``
+  and ``!clk`` (``ring_clk`` and ``!ring_clk``), which make the timer keep
+  both and take the early one for hold. Their output transitions are those
+  at the pin.
+- The outputs state no capacitance, since the arcs already hold the
+  engine's own wire to each output pin.
+- The engine's own exceptions on its ports (the scan ports' shift period,
+  the resets' bounds and their exemption from hold) are not in the arcs,
+  and the chip sets its own.
+- Paths that cross between the clocks at a port have no arc. These are the
+  paths from ``rst_n``, ``scan_en`` and ``scan_mode`` into ``ring_clk``
+  registers and from ``ring_rst_n`` into ``clk`` registers.
+- The 140 bits of ``win_tdata`` that the engine leaves unconnected have no
+  arc.
+
+We compared the sixth pass's views at SS and FF with flat timing of the
+engine's final database and SPEF, port by port. Both sides had the same
+constraints: both clocks propagated, every data port at zero delay against
+its own clock, derates of 0.95 and 1.05 (the SRAMs' 0.9 and 1.1 inside the
+engine), no uncertainty, and the crossings between the clocks cut. The view
+was linked in a netlist that wires each of its pins to a port. The ports
+were timed once between the tables' points (150 ps on every data input,
+60 ps on both clock pins and 30 fF on every output) and once as sign-off
+drives them (a BUFx4_ASAP7_75t_L in front of every input, the clocks too,
+and 5 fF on every output). The table gives the largest difference over the
+468 inputs and 178 outputs that have arcs, in ps, view less flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - quantity
+     - between table points
+     - sign-off drivers and loads
+   * - SS
+     - input setup slack
+     - +2.0
+     - +3.3
+   * - SS
+     - input hold slack
+     - -1.8
+     - +4.4
+   * - SS
+     - late clock-to-output
+     - -1.0
+     - +1.1
+   * - SS
+     - early clock-to-output
+     - -0.9
+     - +3.3
+   * - FF
+     - input setup slack
+     - +1.0
+     - -2.4
+   * - FF
+     - input hold slack
+     - -0.9
+     - +3.1
+   * - FF
+     - late clock-to-output
+     - -1.0
+     - +1.0
+   * - FF
+     - early clock-to-output
+     - -0.8
+     - +1.7
+
+The last column leaves out the 19 inputs whose net inside the engine holds
+more than 10 fF, 17 bits of ``scan_in``, ``scan_mode`` and ``rst_n`` (up to
+34.5 fF). A Liberty pin states such a net as one capacitance, so the driver
+in front of it sees the whole net, where flat timing lets the net's
+resistance hide part of it. Behind the buffer, their setup slack in the view
+is up to 25.7 ps smaller at SS and 12.1 ps at FF (``scan_in[29]``), and their
+hold slack larger by 24.9 ps and 11.7 ps. Between the tables' points they
+agree as closely as the other inputs.
+
 Each SDC is the engine's committed SDC read with the mode's variables from
 the sign-off configuration (``SIGNOFF_SCAN`` 0 in func, 1 in shift) in an
 OpenROAD session on the final database with its SPEF and all three corners,
@@ -447,16 +532,17 @@ Estimated or unchecked
   (92.5 mW of the 198.3 mW, the macros' 173.4 mW less the tiles' 80.9 mW)
   and the IR drop, which takes 2 mW per window bank and 1 mW per other SRAM,
   are therefore estimates.
-- The engine's Liberty keeps the arcs as ``write_timing_model`` writes them,
-  since its inputs belong to two clocks. Its checks are scalars taken at no
-  input slew, and each output has one late clock-to-output table with the 5%
-  derate in it, which the chip takes for hold as well. Hold on the chip's
-  paths from the engine's outputs is therefore optimistic by about a tenth
-  of that arc (about 40 ps at FF), an estimate from the derates that has not
-  been measured.
+- Hold into the 19 inputs with long nets inside the engine is optimistic in
+  its Liberty, by the margins given under Views for a BUFx4_ASAP7_75t_L in
+  front. Other drivers have not been tried. The chip should keep that
+  margin on hold into those pins.
+- The chip cannot time the paths between the clocks at the engine's pins
+  through the Liberty, which has no arc for them. The engine's SDC bounds
+  them by one ``clk`` period.
 - The engine's Liberty is written with the flow's constraints, in which
   ``scan_en`` and ``scan_mode`` are free, so it holds arcs for both. The chip
   holds them low in functional mode, as the func SDC does.
-- The engine's views have not been compared with flat timing. The tile's
-  views have, within 4.9 ps at SS and 3.0 ps at FF on the sixth pass.
+- The engine's views were compared with flat timing at SS and FF on the
+  sixth pass, and not at TT. The tile's views were compared too, within
+  4.9 ps at SS and 3.0 ps at FF on the sixth pass.
 - The kit has no antenna rules, so antennas are not checked.
