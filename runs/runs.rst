@@ -406,3 +406,21 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,827
+   * - top_closure, seventh pass
+     - kabru_me
+     - routed ECO with the clock edits, extracted (runs/excerpts/top_seventh_pass_eco.txt)
+     - +2.1
+     - 0
+     - +5.0
+     - 0
+     - 0 (router)
+     - 
+   * - top_closure, seventh pass
+     - kabru_me
+     - sign-off run through the ECO, no pending row (runs/excerpts/top_seventh_pass.txt)
+     - +22.2 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,827
