@@ -30,7 +30,8 @@ a clean checkout is under way.
   worst clock pin is at 38.5 ps at TT.
 - The project's own checks pass on the same database: flat timing in both
   modes at every corner, the tile views against flat timing, the rotator,
-  the figures, the cell census and the four-state check.
+  the figures, the cell census, the scan flush of every chain and the
+  four-state check (`make checks`, exit 0).
 
 The release run (a fresh clone with an empty build folder, `make signoff
 "SIGNOFF_ARGS=--release --record"`) reproduced the sixth pass's placed, tree,
@@ -70,7 +71,7 @@ from a report, a review or a failing test, and coverage runs in CI.
 | flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the seventh pass |
 | tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the seventh pass |
 | rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.37 um | checks/rotator.tcl on the seventh pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the rebuilt tile and the sixth pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the rebuilt tile and the seventh pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py |
 
 ## Layout of the repository
