@@ -2,7 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 BUILD := $(CURDIR)/build
 PYTHON ?= python3
-# Extra arguments for both levels' sign-off runs, such as --release.
+# Extra arguments for both levels' sign-off runs, such as --record. A run
+# with --release compares its figures with the committed record, so the
+# record is written in a run of its own first.
 SIGNOFF_ARGS ?=
 
 export FLOW_HOME

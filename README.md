@@ -33,8 +33,8 @@ a clean checkout is under way.
   the figures, the cell census, the scan flush of every chain and the
   four-state check (`make checks`, exit 0).
 
-The release run (a fresh clone with an empty build folder, `make signoff
-"SIGNOFF_ARGS=--release --record"`) reproduced the sixth pass's placed, tree,
+The release run (a fresh clone with an empty build folder, `make signoff`)
+reproduced the sixth pass's placed, tree,
 global-route and routed databases bit for bit, so the seventh pass above is
 what it is expected to sign off. Its verdicts are not in yet.
 
@@ -109,7 +109,8 @@ Verilator, Icarus Verilog and Python 3.
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, the tile views against flat timing, rotator, figures, cell census, scan flush, four-state) |
 | `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
-| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks; `SIGNOFF_ARGS=--release` applies the release bars |
+| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `signoff run signoff/kabru_me.toml --release` | the release bars, against the committed record (the tile first, since the top reads its report) |
 | `make handoff` | the views of both levels, then `make handoff-pack` |
 | `make handoff-pack` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per sign-off mode of both levels in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | the views read as integration reads them, in OpenROAD and KLayout (doc/integration.rst) |
