@@ -24,15 +24,15 @@ kabru_tile,bench_bracket_start_ns,328
 kabru_tile,bench_cycles,4720
 kabru_tile,bench_vector_latency,78
 kabru_tile,bench_vector_latency_spread,0
-kabru_tile,cell_area_um2,3552.72
+kabru_tile,cell_area_um2,3502.99
 kabru_tile,core_area_um2,6067.03
 kabru_tile,die_area_um2,6429.78
 kabru_tile,excepted_endpoints,0
 kabru_tile,exceptions,1
-kabru_tile,hold_slack_ns,0.007941
+kabru_tile,hold_slack_ns,0.015546
 kabru_tile,period_ns,1
-kabru_tile,power_mw,10.224
-kabru_tile,setup_slack_ns,0.005234
+kabru_tile,power_mw,10.1081
+kabru_tile,setup_slack_ns,0.011848
 kabru_tile,synth_cells,26805
 kabru_tile,timed_endpoints,7314
-kabru_tile,wire_length_um,147982
+kabru_tile,wire_length_um,146170
