@@ -8,8 +8,9 @@ frames from memory, and the warp and merge partitions, which take its
 vectors. These notes state what the chip must do for the macro to behave as
 the specification says.
 
-The figures below are those of the sixth pass, taken from its final
-database, the views written from it and its sign-off run. We print them with
+The figures below are those of the seventh pass, taken from its final
+database, the views written from it (``make handoff``) and its sign-off run.
+The release run rebuilt the same databases from a clean checkout. We print them with
 ``checks/handoff_figures.py``, so that they can be taken again from the
 release run::
 
@@ -119,8 +120,8 @@ the mean arrival above, as the engine's SDC sets the budgets and the
 sign-off limits lock them. An input may change from that arrival on and must be
 stable by the budget after it. An output holds until that arrival and is
 valid by the budget before the next one. The engine's own side is in the
-Liberty. The sixth pass's sign-off run meets every budget in func mode but
-one, with the slack below for the worst pin of each group.
+Liberty. The seventh pass's sign-off run meets every budget in both modes,
+with the slack below for the worst pin of each group.
 
 .. list-table::
    :header-rows: 1
@@ -133,33 +134,33 @@ one, with the slack below for the worst pin of each group.
    * - ``win_tdata``, ``win_tvalid``, ``win_tlast``
      - in
      - 0.4
-     - 30.7
-     - 22.7
+     - 30.4
+     - 22.9
    * - ``win_tready``
      - out
      - 0.4
-     - 296.9
-     - 127.5
+     - 297.1
+     - 127.3
    * - ``req_ready``
      - in
      - 0.5
-     - 40.4
-     - 25.0
+     - 40.2
+     - 25.2
    * - ``req_valid``, ``req_data``
      - out
      - 0.5
-     - 249.3
-     - 39.5
+     - 249.6
+     - 39.4
    * - ``vec_ready``
      - in
      - 0.45
-     - 42.9
-     - 12.7
+     - 42.2
+     - 13.1
    * - ``vec_valid``, ``vec_data``
      - out
      - 0.45
-     - 313.6
-     - 46.7
+     - 313.8
+     - 46.5
    * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_addr``,
        ``ring_in_data``, ``ring_out_ready``
      - in
@@ -175,24 +176,23 @@ one, with the slack below for the worst pin of each group.
    * - ``scan_in``
      - in
      - 0.05
-     - 156.1
-     - 28.0
+     - 155.8
+     - 28.2
    * - ``scan_out``
      - out
      - 0.05
-     - -10.5
-     - 123.0
+     - 22.2
+     - 122.8
    * - ``rst_n``, ``ring_rst_n``
      - in
      - one ``clk`` period to the first synchroniser stage
-     - 249.6
+     - 249.4
      - not timed
 
 Every port is loaded with 5 fF in sign-off. The scan ports carry nothing in
 functional mode, and the func SDC gives them 5% of the period only to keep
-them constrained. The -10.5 ps on ``scan_out[28]`` is an open item of the
-sixth pass. In shift the scan ports have 4 ns outside and meet it with
-5,039.5 ps at SS.
+them constrained. In shift the scan ports have 4 ns outside and meet it
+with 5,072.2 ps at SS.
 
 Scan
 ----
@@ -200,7 +200,7 @@ Scan
 The engine has 37 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 31 are the tiles' (chain ``4 t + c`` is chain ``c`` of tile
 ``t``), chains 32 to 35 hold the top's ``clk`` flip-flops and chain 36 its
-``ring_clk`` flip-flops. No chain mixes clock domains. The sixth pass's
+``ring_clk`` flip-flops. No chain mixes clock domains. The seventh pass's
 chains hold 177 to 1,033 flip-flops, 18,819 in all, and every chain shifts in
 the scan flush check.
 
@@ -330,7 +330,7 @@ wide every 10.8 um from y = 4.28 um, tie them to its grid and are not pins.
 The chip's grid is expected to feed the M9 straps from above at a pitch of
 30 um or less. The static IR drop budget is 3% of the supply, shared as 2%
 for the engine's top grid and 1% inside each tile, and both shares are
-computed with feed points at that pitch. The sixth pass's sign-off run reads
+computed with feed points at that pitch. The seventh pass's sign-off run reads
 1.60% (11.2 mV) at the top, and the tile's own sign-off run 0.75% (5.2 mV). A
 coarser feed adds its own drop to the chip's budget.
 
@@ -510,7 +510,7 @@ and the GDS is read like this:
    top = layout.top_cells()[0]   # kabru_me
    box = top.dbbox()             # (0,0;600,267.3)
 
-The check passes on the sixth pass, where the 831 pins of the abstract
+The check passes on the sixth and seventh passes, where the 831 pins of the abstract
 match the Liberty at every corner and the 20 items of the file and layout
 part pass. It refuses the fifth pass's abstract against the sixth pass's GDS,
 where 235 pin labels lie outside their LEF shapes.
