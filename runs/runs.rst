@@ -424,3 +424,21 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,827
+   * - release
+     - kabru_tile
+     - fresh clone to GDS, sign-off with the release bars (runs/excerpts/release_tile.txt)
+     - +11.8 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 3,503
+   * - release
+     - kabru_me
+     - fresh clone to GDS through the routed ECO, sign-off record run (runs/excerpts/release_me_record.txt)
+     - +22.2 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,827

@@ -1,0 +1,138 @@
+Release 1.0
+===========
+
+The release run builds both levels from a fresh clone with an empty build
+folder, on eight threads, and signs them off with the release bars, which
+fail any open item and compare the figures with the committed record.
+
+The clone was made at commit 6c9d032 and fast-forwarded twice while the run
+went on. The first, to 71cac5f, came while the tile's views were written,
+before the top began. The second, to e809b28, came during the top's detailed
+routing. Between 6c9d032 and e809b28 the flow's stage inputs changed in one
+file, ``flow/top/eco_clock.tcl``, which only the routed ECO reads, and the
+ECO started after both. The sign-off runs and the project checks read the
+files of e809b28, and ``signoff/pending`` is empty.
+
+Build
+-----
+
+``make signoff NUM_CORES=8 "SIGNOFF_ARGS=--release --record"`` built both
+levels to GDS and their views, then stopped at each level's sign-off run,
+since signoff takes the record and the release bars only in separate runs::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The project checks that ``make signoff`` runs after the two sign-off steps
+went on and passed (below). The record was then written by ``signoff run
+--record`` at each level, committed (the tile's at 1c73646, the top's at
+1333817), and the release bars run against it.
+
+The build reproduced the earlier builds bit for bit. Its placed, tree,
+global-route, routed and final databases of the top, and the tile's final
+database, have the same SHA-1 as those of the seventh pass built from the
+sixth pass's routing, and the ECO read the same figures at every step::
+
+   ECO after hold repair: slow setup 7.4 ps, hold 10.1 ps, 0 slew and 0 cap violators; fast setup 229.1 ps, hold 5.5 ps, 0 slew and 0 cap violators
+   ECO routing: 65 cells added, 146 nets with changed pins lose their wires
+   ECO routing: detailed_route took 30 minutes and left 0 violations
+   ECO after: slow setup 2.1 ps, hold 10.1 ps, 0 slew and 0 cap violators; fast setup 229.1 ps, hold 5.0 ps, 0 slew and 0 cap violators
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - tile, synthesis to GDS (detailed routing 17.6 min)
+     - 31 min
+   * - tile views
+     - 4 min
+   * - top, synthesis to global route (global placement 18.8 min)
+     - 45 min
+   * - top detailed routing (peak 23.3 GB)
+     - 62 min
+   * - top extraction, flavour swap, routed ECO
+     - 35 min
+   * - top final stage and views
+     - 11 min
+   * - whole build, clone to views
+     - 3 h 11 min
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - excerpt
+   * - ``signoff run signoff/kabru_tile.toml --record``
+     - SIGNOFF PASS, 27 passed, record written
+     - runs/excerpts/release_tile_record.txt
+   * - ``signoff run signoff/kabru_tile.toml --release``
+     - SIGNOFF PASS, 28 passed
+     - runs/excerpts/release_tile.txt
+   * - ``signoff run signoff/kabru_me.toml --record``
+     - SIGNOFF PASS, 29 passed, record written
+     - runs/excerpts/release_me_record.txt
+   * - ``signoff run signoff/kabru_me.toml --release``
+     - SIGNOFF PASS, 30 passed
+     - runs/excerpts/release_me.txt
+
+::
+
+   SIGNOFF PASS kabru_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kabru_me: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The worst setup path at SS is still ``u_tile_7/scan_out[0]`` to
+``scan_out[28]``, now at +22.2 ps, and the worst hold path at FF is at
++5.5 ps (runs/excerpts/release_me_worst_paths.txt).
+
+Project checks
+--------------
+
+``make checks`` on the release build (runs/excerpts/release_checks.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state after reset
+     - pass
+   * - figures, tile (SS)
+     - SLVT 0.13% (35 of 27,138 cells), utilization 58.1%, outline 113.40 x 56.70 um
+   * - figures, top (SS)
+     - SLVT 0.78% (326 of 41,924 cells), utilization 8.1%, outline 600.00 x 267.30 um, ``clk`` insertion 389.6 to 677.6 ps
+   * - cell census at placement, after the tree, at the end
+     - 11,220, 15,845 and 16,887 cells added by the flow, none of unknown kind
+   * - flat timing, func
+     - setup +11.8 ps at SS, hold +5.5 ps at FF, +9.8 ps at TT
+   * - flat timing, shift
+     - setup +5,095.6 ps at SS, hold +5.5 ps at FF
+   * - tile views against flat timing
+     - within 4.9 ps at SS and 3.0 ps at FF, 80 paths each
+   * - rotator
+     - setup +48.7 ps at ``u_tile_4/row_window[31]``, longest bank-to-tile net 273.37 um
+   * - scan flush
+     - tile 4 chains of 452 to 454 flops, top 37 chains of 177 to 1,033 flops (18,819)
+
+Hand-off
+--------
+
+``make handoff`` ran on the seventh pass's build, whose databases are the
+release run's bit for bit. It wrote the engine's views with their arcs per
+clock, packed both levels with one SDC per sign-off mode, and its read
+check passed (``handoff_read: PASS``, ``handoff_gds: 20 passed, 0 failed``).
+It was not run again in the release clone.
+
+Not checked
+-----------
+
+- The release build's GDS files differ from the seventh pass's in their
+  bytes (the stream carries its write time). Sign-off's DRC and LVS ran on
+  the release build's own GDS.
+- The engine's views in the release build are those of the flow's
+  ``flow/common/views.tcl`` alone, as the Makefile of the run's first
+  commits named it. The hand-off views above are written by
+  ``flow/top/views.tcl``.

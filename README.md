@@ -8,35 +8,24 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine, seventh pass](runs/top_final.png)
+![routed engine, release 1.0](runs/top_final.png)
 
-The design is **not signed off yet**. Every sign-off check of both levels
-passes on the latest runs, and the release run that is to sign it off from
-a clean checkout is under way.
+The design is **signed off** at both levels as release 1.0. A fresh clone
+with an empty build folder rebuilt both levels to GDS at commit e809b28
+("Internal checks: every clock gate open in reset..."), and `signoff` with
+the release bars passes on that build:
 
-- The tile signs off: `signoff` on the rebuilt tile gives SIGNOFF PASS with
-  28 checks, with the flow inputs of commit "Floorplan and budgets: macro
-  edges beside the track grid, slew limit on the design, tile inputs'
-  minimum delay" (runs/excerpts/tile_signoff.txt).
-- The top's seventh pass is the sixth pass's routing taken through the routed
-  ECO of commit "Clock ECO: keep eco.tcl's corner list, reconnect by
-  connect_pin" (71cac5f), which now also repairs the scan outputs as
-  sign-off times them, far clock sinks and a late port register. `signoff`
-  on it, with no pending row and the bench of commit "Bench: resets at their
-  minimum lengths from random registers..." (6ee5079), passes all 29 judged
-  checks and fails only `record`, whose stored setup figure is the sixth
-  pass's (runs/excerpts/top_seventh_pass.txt). Setup is +22.2 ps at SS, hold
-  +5.5 ps at FF, the port registers are within 37.3 ps of the mean and the
-  worst clock pin is at 38.5 ps at TT.
-- The project's own checks pass on the same database: flat timing in both
+- `kabru_tile`: SIGNOFF PASS, 28 checks (runs/excerpts/release_tile.txt).
+- `kabru_me`: SIGNOFF PASS, 30 checks (runs/excerpts/release_me.txt).
+- The project's own checks pass on the same build: flat timing in both
   modes at every corner, the tile views against flat timing, the rotator,
   the figures, the cell census, the scan flush of every chain and the
-  four-state check (`make checks`, exit 0).
+  four-state check (runs/excerpts/release_checks.txt).
 
-The release run (a fresh clone with an empty build folder, `make signoff`)
-reproduced the sixth pass's placed, tree,
-global-route and routed databases bit for bit, so the seventh pass above is
-what it is expected to sign off. Its verdicts are not in yet.
+The release build reproduced the earlier seventh pass bit for bit, which was
+the sixth pass's routing taken through the routed ECO that also repairs the
+scan outputs as sign-off times them, far clock sinks and a late port
+register (runs/top_closure.rst). runs/release.rst has the record of the run.
 
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
@@ -45,18 +34,18 @@ from a report, a review or a failing test, and coverage runs in CI.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (seventh-pass sign-off) |
+| block period | 64 cycles | 64 | bench workload run (release run, top) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches | same run |
-| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 (its own modules) | same run; tile sign-off run (runs/mutants.rst) |
-| tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | tile sign-off run |
-| top own cells | about 20,000 | 29,485 after synthesis, 41,924 placed | seventh-pass sign-off |
-| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the rebuilt tile |
-| tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | tile sign-off run |
-| tile IR drop, DRC, LVS, routing | 1%, clean | pass | tile sign-off run |
-| tile power, workload bracket | reported | 10.11 mW | tile sign-off run |
-| top setup at SS | 0 ps or better | +22.2 ps | seventh-pass sign-off |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 and 15 of 20 (survivors 93, 96, 102, 106, 108, each caught by the internal checks) | same run; release run, tile sign-off (runs/mutants.rst) |
+| tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | release run, tile sign-off |
+| top own cells | about 20,000 | 29,485 after synthesis, 41,924 placed | release run, top sign-off |
+| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the release build |
+| tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | release run, tile sign-off |
+| tile IR drop, DRC, LVS, routing | 1%, clean | pass | release run, tile sign-off |
+| tile power, workload bracket | reported | 10.11 mW | release run, tile sign-off |
+| top setup at SS | 0 ps or better | +22.2 ps | release run, top sign-off |
 | top hold at FF and TT | 0 ps or better | +5.5 ps at FF, +9.8 ps at TT | same run |
 | top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 37.3 ps, 38.5 ps | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
@@ -65,14 +54,34 @@ from a report, a review or a failing test, and coverage runs in CI.
 | top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
 | top power, workload bracket | reported | 198.3 mW (tiles at 10.11 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the seventh pass |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the release build |
 | top clock insertion (clk, SS) | balanced | 389.6 to 677.6 ps | same script |
 | SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.78% (326 of 41,924) | same script |
-| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the seventh pass |
-| tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the seventh pass |
-| rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.37 um | checks/rotator.tcl on the seventh pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the rebuilt tile and the seventh pass |
-| four-state check after reset | no unknown control output | pass | checks/four_state.py |
+| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the release build |
+| tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the release build |
+| rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.37 um | checks/rotator.tcl on the release build |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the release build |
+| four-state check after reset | no unknown control output | pass | checks/four_state.py on the release build |
+
+## Release 1.0
+
+Release 1.0 is the design at commit e809b28, signed off from a fresh clone
+(runs/release.rst). Its record of figures was committed at 1333817, and
+later commits change only documents, records and the hand-off views'
+scripts.
+
+| level | release bars (`signoff run --release`) | record run (`--record`) |
+|---|---|---|
+| `kabru_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks |
+| `kabru_me` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
+
+The run's `make signoff` built both levels and ran the project checks, but
+its two sign-off steps stopped at once, because `signoff` takes the release
+bars and `--record` only in separate runs. The record and release runs were
+then made on that build, in that order (runs/release.rst).
+
+`signoff/pending` is empty. The items in "Open items" below are the
+project's own, and none of them is a sign-off check.
 
 ## Layout of the repository
 
