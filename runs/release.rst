@@ -120,11 +120,19 @@ Project checks
 Hand-off
 --------
 
-``make handoff`` ran on the seventh pass's build, whose databases are the
-release run's bit for bit. It wrote the engine's views with their arcs per
-clock, packed both levels with one SDC per sign-off mode, and its read
-check passed (``handoff_read: PASS``, ``handoff_gds: 20 passed, 0 failed``).
-It was not run again in the release clone.
+After the sign-off runs the clone was fast-forwarded to d2d237b, and
+``make handoff`` ran on the release build. Every flow stage, the tile's views
+included, reported up to date. The engine's views were written again by
+``flow/top/views.tcl``, with arcs per clock and the 320 ps input limit on
+612 inputs at each corner, and both levels were packed with one SDC per
+sign-off mode. The read check passed::
+
+   handoff_read: PASS, reports in /var/cache/kabru/rel1/build/handoff/check
+   handoff_gds: 20 passed, 0 failed
+
+It reads the hold misses that a host flop clocked at the engine's pin would
+have, which doc/integration.rst explains (``req_ready`` -228.1 ps and
+``ring_out_ready`` -36.2 ps at FF).
 
 Not checked
 -----------
@@ -132,7 +140,7 @@ Not checked
 - The release build's GDS files differ from the seventh pass's in their
   bytes (the stream carries its write time). Sign-off's DRC and LVS ran on
   the release build's own GDS.
-- The engine's views in the release build are those of the flow's
-  ``flow/common/views.tcl`` alone, as the Makefile of the run's first
-  commits named it. The hand-off views above are written by
-  ``flow/top/views.tcl``.
+- The engine's views that ``make signoff`` wrote in the release build were
+  those of ``flow/common/views.tcl`` alone, as the Makefile of the run's
+  first commits named it. ``make handoff`` replaced them (above). No
+  sign-off check reads the engine's own views.
