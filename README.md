@@ -161,7 +161,15 @@ The file is empty for the release run. Besides it:
   but 19 inputs with long nets inside the engine (up to 25.7 ps, optimistic
   for hold), compared at SS and FF on the sixth pass (doc/integration.rst).
 - The slew repair margin of 20% adds 279 buffers at placement with no slew
-  or timing reason (runs/top_cells.rst). The flow's margins are unchanged.
+  or timing reason (runs/top_cells.rst). The flow's margins are unchanged,
+  since a change means another full run.
+- CI (`bash .ci/run`, 11 steps) passes in 1,221 s on a fresh clone with an
+  empty HOME, just over its 20-minute aim. It took 1,541 s before the
+  tile's flow ran beside the function steps, since the new bench made the
+  top's mutants longer (508 s).
+- CI checks the tile's floorplan after placement but not the top's. A
+  check of the top's floorplan stage (tile orientations, bank pairs, the
+  rotator column, channels, pin sides and routing layers) is not written.
 - The routed ECO stops at any router violation it leaves and at any
   setup miss that it made worse. When the router stops on a pin without
   access (DRT-1231), the stage runs once more in a new session with that
