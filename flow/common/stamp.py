@@ -9,17 +9,22 @@ import sys
 
 import yaml
 
-# Thread count changes no result.
-IGNORED = {"NUM_CORES"}
+# The thread count changes no result. The run script and log name are given
+# only to runs that stamp their scripts as inputs of their own.
+IGNORED = {"NUM_CORES", "RUN_SCRIPT", "RUN_LOG_NAME_STEM", "GENERATE_ARTIFACTS_ON_FAILURE", "GUI_TIMING"}
 
 
 def stage_variables(flow_home, stages, config):
     with open(os.path.join(flow_home, "scripts", "variables.yaml")) as file:
         known = yaml.safe_load(file)
+    # A setting that the flow lists under no stage (the margins, the macros'
+    # views, the layer parasitics) can be read by any of them, so it counts
+    # for every stage.
     names = {
         name
         for name, entry in known.items()
-        if set(entry.get("stages", [])) & (set(stages) | {"All stages"})
+        if not entry.get("stages")
+        or set(entry["stages"]) & (set(stages) | {"All stages"})
     }
     with open(config) as file:
         for line in file:
