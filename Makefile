@@ -129,6 +129,18 @@ top-eco: top-vt
 tile-check: tile-place
 	openroad -exit -no_splash -no_init flow/check_floorplan.tcl
 
+# TOP FLOORPLAN CHECK
+# The top's pins are placed in the first two steps of placement. top-io runs
+# just those under a stamp of its own, so that the check never starts the
+# rest of placement, and top-place runs them again in its own stage.
+.PHONY: top-io top-check
+
+top-io: top-floorplan
+	$(call stage,kabru_me,top,io,place,floorplan,,do-3_1_place_gp_skip_io do-3_2_place_iop,$(DONT_USE))
+
+top-check: top-io
+	CHECK_ODB=$(BUILD)/kabru_me/results/3_2_place_iop.odb openroad -exit -no_splash -no_init flow/top/check_floorplan.tcl
+
 tile-picture: tile-place
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(BUILD)/kabru_tile/results/3_3_place_gp.odb \
 	  PICTURE_PNG=$(BUILD)/kabru_tile/global_place.png openroad -no_splash -gui -exit flow/common/picture.tcl

@@ -80,6 +80,84 @@ and control bits, about 2,000 to 2,130 signals.
 Global-route congestion at this cut decides the final height, and is
 recorded with each top-level run.
 
+Floorplan check
+---------------
+
+``make top-check`` runs the top's floorplan and the first two steps of
+placement, which place the pins, and then ``flow/top/check_floorplan.tcl``
+on ``3_2_place_iop.odb``. CI runs it after the top's synthesis. The script
+finds the macros by master and name, tells the tile rows apart by the die's
+middle and takes the spine as the space between them. The routing layers
+come from the top's configuration. It holds the database to these rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - tiles
+     - four R0 in the south row and four MX in the north, each with its
+       pins on the edge toward the spine
+   * - tile channels
+     - wider than 0 and at most 12 um
+   * - rotator column
+     - x 280 to 320 um over the spine's height is free of macros
+   * - reference buffers
+     - set 0 MY west of the column and set 1 R0 east of it, pins facing in
+   * - bank pairs
+     - set 0 MY and set 1 R0 level with it to the east, pins facing each
+       other across a channel free of macros
+   * - pin sides
+     - ``win_`` west, ``req_`` and ``vec_`` east, ``ring_``, ``scan_``,
+       ``clk`` and ``rst_n`` south, and no other signal port
+   * - pin layers
+     - signal pins within the routing layers, on a horizontal layer at the
+       west and east edges and a vertical one at the south edge, supply
+       pins on M9
+   * - routing layers
+     - M7 at the top, M1 or M2 at the bottom, every macro signal pin within
+       them
+
+The column is centred on the die. Macros are snapped to the M3 tracks, so
+a reference buffer's inner edge may stand up to one track pitch (36 nm)
+inside it, and set 1's buffer stands 20 nm inside at 319.980 um.
+
+We ran the check on a fresh build in a clone of the repository at
+4 threads (``make tile-place``, ``top-synth``, ``top-floorplan``, then
+``make top-check``). The two placement steps took 42 s and 10 s, the check
+2 s, and all 11 items passed:
+
+.. code-block:: text
+
+   PASS tile channels: 11.880 11.880 11.880 11.880 11.880 11.880 um, wanted above 0 and at most 12.0 um
+   PASS rotator column: x 280.000 to 320.000 um, y 57.780 to 209.520 um, wanted free of macros
+   PASS bank pairs: 8 pairs across 12.002 um, wanted set 0 MY facing set 1 R0
+   PASS pin sides: 1 clk south, 66 req_* east, 104 ring_* south, 1 rst_n south, 76 scan_* south, 66 vec_* east, 515 win_* west
+   PASS pin layers: signal pins on M4 M5 M6, wanted M2 to M7 and across their edge, supply pins wanted on M9
+   11 passed, 0 failed
+
+``tests/cases/floorplan/bad_inputs.py`` writes copies of that database with
+one defect each, and the check refused every one with the expected line.
+Each copy failed that item alone, except the turned tile, which also
+failed its pins:
+
+.. code-block:: text
+
+   $ python3 tests/cases/floorplan/bad_inputs.py --good build/kabru_me/results/3_2_place_iop.odb --work /tmp/floorplan_bad
+   good database: pass
+   tile_turned: refused as expected: FAIL tile orientation: ...; 1 off: u_tile_5 R0 in the north row
+   bank_not_mirrored: refused as expected: FAIL bank pairs: ...; 1 off: bank 3: orientations R0, R0, pins west and west
+   macro_in_column: refused as expected: FAIL rotator column: ...; 1 off: u_field_2.u_ram at 292.000 to 308.720 um
+   channel_widened: refused as expected: FAIL tile channels: 11.880 11.880 12.880 11.880 11.880 11.880 um, ...
+   pin_wrong_edge: refused as expected: FAIL pin sides: ...; 1 off: win_tvalid on east
+   pin_low_layer: refused as expected: FAIL pin layers: ...; 1 off: scan_en on M1 at the south edge
+   routing_raised: refused as expected: FAIL routing layers: M2 to M8, wanted M7 at the top and M1 or M2 at the bottom; ...
+   8 passed, 0 failed
+
+The check does not cover the top's scan chains, which are stitched in the
+first placement step. They are checked on the final netlist by
+``make top-scan-flush``.
+
 Clocking
 --------
 
