@@ -104,22 +104,26 @@ top-vt: top-route
 
 # ROUTED ECO
 # Hold, slew and capacitance are repaired on the swapped database, and only
-# the nets that the repair changed are routed again. The result stands as
-# 5_route.odb for the final stage, and each stage reads only the file of the
-# one before, so any of them can run again. Where the router stops on a pin
-# without access (DRT-1231), the ECO names the pin's net in
-# 5_4_eco_blocked.txt and runs once more in a new session.
+# the nets that the repair changed are routed again. A second round repairs
+# what the first round's new wires missed, on their extraction, and its
+# result stands as 5_route.odb for the final stage. Each round reads only the
+# file of the one before, so any of them can run again. Where the router
+# stops on a pin without access (DRT-1231), the round names the pin's net in
+# its _blocked.txt file and runs once more in a new session.
 .PHONY: top-eco
+
+eco_round = rm -f $(BUILD)/kabru_me/results/$(2)_blocked.txt; \
+  { $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=$(2) ECO_ROUND=$(1) || \
+    { test -s $(BUILD)/kabru_me/results/$(2)_blocked.txt && \
+      $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=$(2)_again ECO_ROUND=$(1); }; }
 
 top-eco: top-vt
 	@if $(PYTHON) flow/common/stamp.py $(BUILD)/kabru_me/stamps/eco --stage route --config flow/top/config.mk \
 	    --previous $(BUILD)/kabru_me/stamps/vt --inputs $(top_eco_inputs) -- $(top_orfs); then \
 	  echo "kabru_me eco is up to date"; \
 	else \
-	  rm -f $(BUILD)/kabru_me/results/5_4_eco_blocked.txt; \
-	  { $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco || \
-	    { test -s $(BUILD)/kabru_me/results/5_4_eco_blocked.txt && \
-	      $(top_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_again; }; } && \
+	  $(call eco_round,1,5_4_eco) && \
+	  $(call eco_round,2,5_4_eco_round2) && \
 	  mv $(BUILD)/kabru_me/stamps/eco.new $(BUILD)/kabru_me/stamps/eco; \
 	fi
 

@@ -1,9 +1,15 @@
 # DATABASE
-# The flavour swap's database is read and the result is written as
-# 5_route.odb for the final stage, so that the ECO can run again on the same
-# input.
+# The first round reads the flavour swap's database and its extraction. The
+# second reads the first's result, extracted after its routing, so that its
+# repairs see the routed wires of the first round's edits. Each round writes
+# its own result, so that either can run again on the same input.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set input [dict get {1 5_4_vt.odb 2 5_4_eco.odb} $round]
+set input_parasitics [dict get {1 5_4_routed.spef 2 5_4_eco.spef} $round]
+set stem [dict get {1 5_4_eco 2 5_4_eco_round2} $round]
+set output [dict get {1 5_4_eco.odb 2 5_route.odb} $round]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_vt.odb 5_route.sdc
+load_design $input 5_route.sdc
 set block [ord::get_db_block]
 set start_time [clock seconds]
 
@@ -27,7 +33,7 @@ unset_path_exceptions -to [get_ports {scan_out[*]}]
 # reads it under its own name, as sign-off reads one file for each corner.
 set corners {slow fast}
 foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$input_parasitics
 }
 
 # After read_spef the resizer sees no parasitics source and falls back to
@@ -39,7 +45,7 @@ est::set_parasitics_src placement
 # FIGURES
 # The pins and ports over a limit at one corner.
 proc violators {check corner} {
-  set file $::env(REPORTS_DIR)/5_4_eco_${check}_$corner.rpt
+  set file $::env(REPORTS_DIR)/${::stem}_${check}_$corner.rpt
   report_check_types -$check -violators -scenes $corner > $file
   set stream [open $file]
   set names {}
@@ -53,8 +59,8 @@ proc violators {check corner} {
 }
 
 proc figures {label} {
-  global corners setup
-  set line "ECO $label:"
+  global corners setup round
+  set line "ECO round $round $label:"
   foreach corner $corners {
     set scene [sta::find_scene $corner]
     dict set setup $corner [sta::worst_slack_scene $scene max]
@@ -66,6 +72,25 @@ proc figures {label} {
 }
 figures before
 set start_setup [sta::worst_slack_cmd max]
+
+# NOTHING TO REPAIR
+# The second round leaves a result that already meets every aim as it is.
+proc clean {} {
+  global corners
+  foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0
+        || [llength [violators max_slew $corner]] || [llength [violators max_capacitance $corner]]} {
+      return 0
+    }
+  }
+  return 1
+}
+if {$round == 2 && [clean]} {
+  puts "ECO round 2: nothing to repair, the first round's result is kept as it is"
+  file copy -force $::env(RESULTS_DIR)/$input $::env(RESULTS_DIR)/$output
+  exit
+}
 
 # Each net's pins with their cells and places, before any edit. A net whose
 # pins differ afterwards loses its wires, since a resized or moved cell's pins
@@ -104,9 +129,12 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # CLOCK
-# Far clock sinks and late port registers, ahead of the data repairs.
-source [file join [file dirname [info script]] eco_clock.tcl]
-figures "after the clock edits"
+# Far clock sinks and late port registers, ahead of the data repairs, in the
+# first round only.
+if {$round == 1} {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+  figures "after the clock edits"
+}
 
 # SLEW AND CAPACITANCE
 # The SDC sets the kit's 320 ps on every pin, the tile's inputs and the ports
@@ -215,10 +243,10 @@ puts "ECO routing: $added cells added, [llength $changed] nets with changed pins
 # The router can stop with DRT-1231 at the end of its first round, on a pin
 # of a net that was not edited and whose access the kept wires block (two
 # scan-enable nets on the fifth pass). The ECO then names those nets in
-# 5_4_eco_blocked.txt and stops, and the make target runs it once more, in a
+# <stem>_blocked.txt and stops, and the make target runs it once more, in a
 # new session that destroys their wires up front. A second detailed_route in
 # the same session kept the first one's 3,553 markers and never cleared them.
-set blocked_file $::env(RESULTS_DIR)/5_4_eco_blocked.txt
+set blocked_file $::env(RESULTS_DIR)/${stem}_blocked.txt
 set blocked 0
 if {[file exists $blocked_file]} {
   set stream [open $blocked_file]
@@ -245,7 +273,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_args [concat -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 $route_args]
+set route_args [concat -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1 $route_args]
 
 set route_start [clock seconds]
 if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
@@ -283,7 +311,7 @@ if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     incr rounds
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -294,16 +322,16 @@ global_connect
 # left sign-off's routing check with thousands of spacing markers on the
 # sixth pass. The database is therefore written before extraction and kept
 # only if the extracted figures hold.
-set routed_file $::env(RESULTS_DIR)/5_4_eco_routed.odb
+set routed_file $::env(RESULTS_DIR)/${stem}_routed.odb
 orfs_write_db $routed_file
 
 # The routed result is extracted with the routing stage's rules and judged
 # against the figures it started from.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+write_spef $::env(RESULTS_DIR)/$stem.spef
 foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$stem.spef
 }
 figures after
 report_worst_slack -max
@@ -325,4 +353,17 @@ if {[sta::worst_slack_cmd max] < min($start_setup, 0.0)} {
   error [format "ECO: worst setup fell from %.1f to %.1f ps, and the database is not written" \
     [expr {$start_setup * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
 }
-file rename -force $routed_file $::env(RESULTS_DIR)/5_route.odb
+# Hold can still miss after the first round, where a new clock buffer's
+# routed wires come out slower than their estimate (segment_q[95] of bank 7
+# at -5.3 ps at SS on the eighth pass). The second round repairs it on the
+# extracted wires, and its result must meet hold.
+if {$round == 2} {
+  foreach corner $corners {
+    set hold [sta::worst_slack_scene [sta::find_scene $corner] min]
+    if {$hold < 0} {
+      error [format "ECO: hold at %s is %.1f ps after the second round, and the database is not written" \
+        $corner [expr {$hold * 1e12}]]
+    }
+  }
+}
+file rename -force $routed_file $::env(RESULTS_DIR)/$output
