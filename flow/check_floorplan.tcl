@@ -8,27 +8,10 @@ set utilization_tolerance 4.0
 
 set passed 0
 set failed 0
-
-proc verdict {name ok detail} {
-  upvar #0 passed passed failed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $name: $detail"
-  } else {
-    incr failed
-    puts "FAIL $name: $detail"
-  }
-}
+source [file join [file dirname [info script]] common check_procs.tcl]
 
 # SETTINGS
-set settings {}
-set printed [exec make -s --no-print-directory -f $flow_home/Makefile DESIGN_CONFIG=[file normalize $config] \
-  print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER print-SCAN_CHAINS print-SCAN_IN print-SCAN_OUT]
-foreach line [split $printed "\n"] {
-  if {[regexp {^(\w+): (.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
-  }
-}
+set settings [settings_of $config {MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS SCAN_IN SCAN_OUT}]
 set chain_count [dict get $settings SCAN_CHAINS]
 
 verdict "routing layers" \
