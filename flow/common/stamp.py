@@ -9,9 +9,11 @@ import sys
 
 import yaml
 
-# The thread count changes no result. The run script and log name are given
-# only to runs that stamp their scripts as inputs of their own.
-IGNORED = {"NUM_CORES", "RUN_SCRIPT", "RUN_LOG_NAME_STEM", "GENERATE_ARTIFACTS_ON_FAILURE", "GUI_TIMING"}
+# The run script and log name are given only to runs that stamp their
+# scripts as inputs of their own. The thread count counts, because the top's
+# global route gave a different database at 6 threads than at 8 from the same
+# clock tree.
+IGNORED = {"RUN_SCRIPT", "RUN_LOG_NAME_STEM", "GENERATE_ARTIFACTS_ON_FAILURE", "GUI_TIMING"}
 
 
 def stage_variables(flow_home, stages, config):
