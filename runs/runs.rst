@@ -442,3 +442,12 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,827
+   * - top_closure, eighth pass
+     - kabru_me
+     - fresh clone to GDS with 10% slew margin at placement and the two-round ECO, sign-off record run, port skew missed (runs/excerpts/top_eighth_pass.txt)
+     - +5.3 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,769

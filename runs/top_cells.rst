@@ -382,3 +382,91 @@ What was not checked
   worst slew of the net, both at placement with ideal clocks.
 - The tree step ran once at 0 and once at 20, and not at 10.
 - The tile was counted at synthesis and in its final database only.
+
+Margins of the eighth pass
+--------------------------
+
+The eighth pass repaired 10% inside the slew limit at placement and kept
+20% at global route. It was built from a fresh clone at commit 7953a51,
+with its routed ECO at 375ecaf, on eight threads. Global placement gave the sixth pass's
+``3_3_place_gp.odb`` bit for bit, and the placement repair matched the
+run at 10% above::
+
+   repair_design -verbose -cap_margin 20 -slew_margin 10
+   [INFO RSZ-0034] Found 288 slew violations.
+   [INFO RSZ-0038] Inserted 459 buffers in 288 nets.
+
+Global route then repaired more, since placement had left more nets near
+the limit, and the routed ECO found 59 slew violators at SS where the
+release build had 16. Both repaired all of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.0 (20% at placement)
+     - eighth pass (10% at placement)
+   * - placement repair
+     - 700 buffers in 426 nets, 73 resized
+     - 459 buffers in 288 nets, 31 resized
+   * - global-route repair
+     - 311 buffers in 237 nets, 666 hold buffers
+     - 436 buffers in 309 nets, 493 hold buffers
+   * - cells at global route, overflow
+     - 41,859, 0
+     - 41,282, 0
+   * - slew violators at SS before the routed ECO
+     - 16
+     - 59
+
+The census (``make top-cell-census``, in the checks of each build) counts
+by kind. Only the kinds that differ are listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.0, placement
+     - eighth pass, placement
+     - release 1.0, final
+     - eighth pass, final
+   * - repair_design repeaters
+     - 777
+     - 536
+     - 1,146
+     - 1,057
+   * - tree builder's buffers and dummy loads
+     -
+     -
+     - 725
+     - 714
+   * - repeaters on clock nets
+     -
+     -
+     - 63
+     - 68
+   * - hold buffers
+     -
+     -
+     - 4,113
+     - 3,657
+   * - setup repair and ECO cells
+     -
+     -
+     - 7
+     - 17
+   * - cells other than taps, row ends, fill and decap
+     - 36,285
+     - 36,044
+     - 41,952
+     - 41,411
+
+The routed top has 541 cells fewer (1.3%). Most of the saving is in hold
+buffers, 286 fewer after the tree and 456 fewer at the end. We did not
+trace which of them the margin's buffers had made necessary.
+
+Sign-off failed the port skew limit on that build, by 2.1 ps on seven west
+port registers (runs/top_closure.rst, eighth pass), so the flow went back to
+20% at placement. The margin's buffers without a timing or slew reason stay
+in the design until the routed ECO brings early port registers back to the
+mean.

@@ -675,3 +675,93 @@ Failed or not checked:
 - The flow's SDC still bounds the scan outputs by the shift period before
   the ECO. The ECO repairs what that hides, and the tree builder still
   places gated branches' buffers at the gate.
+
+Eighth pass, repair margin at placement and a second ECO round
+--------------------------------------------------------------
+
+The eighth pass repairs 10% inside the slew limit at placement, where the
+earlier passes kept 20%, and 20% at global route as before. The cell census
+found that the placement margin added buffers on nets with neither a timing
+nor a slew reason (runs/top_cells.rst). The pass was built from a fresh
+clone at commit 7953a51 on eight threads. The tile and everything of the
+top up to the tree stage came out as the release build's, except for the
+placement repair and what followed from it.
+
+The routed top before the ECO read better than the release build's, and
+the flavour swap left it with less setup to spare:
+
+=====================================  ==================  ==================
+figure (flow, SS unless named)         release 1.0         eighth pass
+=====================================  ==================  ==================
+cells at global route                  41,859              41,282
+setup, routed                          -15.0 ps            -4.4 ps
+hold, routed                           -15.2 ps            -9.9 ps
+setup after the flavour swap           +14.9 ps            +2.3 ps
+slew violators before the ECO          16                  59
+=====================================  ==================  ==================
+
+The first ECO round met hold on its estimates, but once routed a far-sink
+clock buffer that it had put in front of bank 7's read register
+``segment_q[95]`` came out slower than estimated, and the register's hold
+from the SRAM fell from +20.7 ps before the ECO to -5.3 ps (clock arrival
+672.9 ps with 51.5 ps of slew before, 704.8 ps after)::
+
+   ECO round 1 after hold repair: slow setup 8.3 ps, hold 5.4 ps, 0 slew and 0 cap violators; fast setup 199.8 ps, hold 5.9 ps, 0 slew and 0 cap violators
+   ECO routing: detailed_route took 30 minutes and left 0 violations
+   ECO round 1 after: slow setup 5.3 ps, hold -5.3 ps, 0 slew and 0 cap violators; fast setup 201.1 ps, hold 1.5 ps, 0 slew and 0 cap violators
+
+The ECO checked setup after routing but not hold, so it kept that result.
+It now runs in two rounds (commit 375ecaf). The second reads the first
+round's extraction, repairs what misses and routes again only what it
+changed, and it must meet hold at both corners. On this pass it added four
+hold buffers and routed eight nets again::
+
+   ECO round 2 after hold repair: slow setup 5.3 ps, hold 9.0 ps, 0 slew and 0 cap violators; fast setup 201.1 ps, hold 5.5 ps, 0 slew and 0 cap violators
+   ECO routing: detailed_route took 26 minutes and left 0 violations
+   ECO round 2 after: slow setup 5.3 ps, hold 9.0 ps, 0 slew and 0 cap violators; fast setup 201.1 ps, hold 1.5 ps, 0 slew and 0 cap violators
+
+Hold at FF went back to +1.5 ps after the second round's routing, where the
+repair had left +5.5 ps. We did not trace which path that is.
+
+Sign-off with ``--record`` passed every check at the tile and every check
+but one at the top (runs/excerpts/top_eighth_pass.txt)::
+
+   FAIL  clocks       15 of 16 items passed, 482 s
+           fail port_skew/func/SS/clk: 0.052089 ns (at most 0.05), u_window_writer.beat_samples[250]$_DFF_P_/CLK at 0.4429, mean 0.495; 7 of 518 port registers over
+
+The window writer's input registers on the west edge are clocked early.
+The tree stage brings the port registers to the mean with its placement's
+estimates, and the routed ECO moves only late ones, so that seven registers
+ended 50 to 52.1 ps ahead of the mean, where the release build's worst was
+37.3 ps. The project checks passed on the same build:
+
+==========================================  ===============  ===============
+figure                                      release 1.0      eighth pass
+==========================================  ===============  ===============
+cells (census, without taps and fill)       41,952           41,411
+flat setup at SS, func                      +11.8 ps         +5.3 ps
+flat hold at FF, func                       +5.5 ps          +1.5 ps
+rotator setup (flat)                        +48.7 ps         +23.3 ps
+longest bank-to-tile net                    273.37 um        226.12 um
+port register farthest from the mean (SS)   37.3 ps          52.1 ps
+==========================================  ===============  ===============
+
+The flow went back to 20% at placement (commit 9ca7029), since the margin
+change gained 1.3% of the cells and lost the port skew limit, and the
+design stays release 1.0's. The two-round ECO stays. Its second round, run
+on the release build's ECO result, found nothing to repair and kept the
+database unchanged (same bytes as the release's ``5_route.odb``)::
+
+   ECO round 2 before: slow setup 2.1 ps, hold 10.1 ps, 0 slew and 0 cap violators; fast setup 229.1 ps, hold 5.0 ps, 0 slew and 0 cap violators
+   ECO round 2: nothing to repair, the first round's result is kept as it is
+
+Failed or not checked:
+
+- Port skew at SS, 52.1 ps against 50 ps on seven west port registers. The
+  routed ECO does not yet bring early port registers back to the mean.
+- The first ECO round's result was refused by no check of its own, because
+  the ECO then checked setup only after routing. It cost one run of the
+  stage (33 minutes).
+- The release bars were run on the tile only (SIGNOFF PASS, 28 checks).
+- The eighth pass's record run wrote its figures in the clone, and they are
+  not committed, since the design stays release 1.0's.

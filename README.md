@@ -27,6 +27,15 @@ the sixth pass's routing taken through the routed ECO that also repairs the
 scan outputs as sign-off times them, far clock sinks and a late port
 register (runs/top_closure.rst). runs/release.rst has the record of the run.
 
+Since the release, the routed ECO runs in two rounds, and the second
+repairs on the first round's extracted wires. On the release build the
+second round finds nothing to repair and keeps the database unchanged, so
+the flow at the head of the repository still builds release 1.0. An eighth
+pass with a 10% slew margin at placement, built from a fresh clone, had
+541 cells fewer and failed only sign-off's port skew limit, by 2.1 ps on
+seven west port registers, so the margin went back to 20%
+(runs/top_closure.rst, eighth pass).
+
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
@@ -66,9 +75,10 @@ from a report, a review or a failing test, and coverage runs in CI.
 ## Release 1.0
 
 Release 1.0 is the design at commit e809b28, signed off from a fresh clone
-(runs/release.rst). Its record of figures was committed at 1333817, and
-later commits change only documents, records and the hand-off views'
-scripts.
+(runs/release.rst). Its record of figures was committed at 1333817. Later
+commits change documents, records, the hand-off views' scripts, CI, the
+stamps and the routed ECO's second round, and none changes what the flow
+builds.
 
 | level | release bars (`signoff run --release`) | record run (`--record`) |
 |---|---|---|
@@ -112,9 +122,10 @@ Verilator, Icarus Verilog and Python 3.
 | `bash .ci/run` | the landing checks, which is the project's test command |
 | `python3 tests/check_cases.py` | regenerates the cases and compares them with the committed ones |
 | `make tile-place`, `make tile-grt`, `make tile-route` | the tile's flow up to that stage |
+| `make tile-check`, `make top-check` | the floorplan check of each level, the top's after its floorplan and pin placement (doc/floorplan.rst) |
 | `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
 | `make top-vt` | the flavour swap on the routed top, after the extraction that names its nets apart from its cells |
-| `make top-eco` | the routed ECO on the swapped top: hold, slew and capacitance repaired on extracted wires, only its changed nets routed again; its result is the routed database for the final stage |
+| `make top-eco` | the routed ECO on the swapped top, in two rounds: hold, slew and capacitance repaired on extracted wires, only the changed nets routed again; the second round's result is the routed database for the final stage |
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, the tile views against flat timing, rotator, figures, cell census, scan flush, four-state) |
 | `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
@@ -160,17 +171,21 @@ The file is empty for the release run. Besides it:
 - The engine's Liberty agrees with flat timing within 4.4 ps on every port
   but 19 inputs with long nets inside the engine (up to 25.7 ps, optimistic
   for hold), compared at SS and FF on the sixth pass (doc/integration.rst).
-- The slew repair margin of 20% adds 279 buffers at placement with no slew
-  or timing reason (runs/top_cells.rst). The flow's margins are unchanged,
-  since a change means another full run.
-- CI (`bash .ci/run`, 11 steps) passes in 1,221 s on a fresh clone with an
-  empty HOME, just over its 20-minute aim. It took 1,541 s before the
-  tile's flow ran beside the function steps, since the new bench made the
-  top's mutants longer (508 s).
-- CI checks the tile's floorplan after placement but not the top's. A
-  check of the top's floorplan stage (tile orientations, bank pairs, the
-  rotator column, channels, pin sides and routing layers) is not written.
-- The routed ECO stops at any router violation it leaves and at any
-  setup miss that it made worse. When the router stops on a pin without
-  access (DRT-1231), the stage runs once more in a new session with that
-  pin's net added.
+- The routed ECO runs in two rounds, and each stops at any router
+  violation it leaves and at any setup miss that it made worse. The second
+  also stops at a hold miss. When the router stops on a pin without access
+  (DRT-1231), the round runs once more in a new session with that pin's net
+  added. On the eighth pass the second round's repair left +5.5 ps of hold
+  at FF and its routing brought it back to +1.5 ps, on a path that we did
+  not trace.
+- The slew repair margin of 20% at placement adds buffers with no slew or
+  timing reason (runs/top_cells.rst). At 10% the eighth pass missed the
+  port skew limit, and the ECO does not yet move early port registers.
+- CI (`bash .ci/run`, 12 steps with the top's floorplan check) passed in
+  858 s on a fresh clone with an empty HOME on this machine. The last
+  external CI run, of 11 steps at commit 40f766f, took 1,093 s.
+- The top's global route gave a different database at 6 threads than at 8
+  from the same tree, so the stamps count the thread count, and a build
+  made at another `NUM_CORES` than the default 8 is not release 1.0's.
+  Builds stamped before commit 3cd4111 are out of date under the present
+  stamps and are built again from synthesis.
