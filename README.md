@@ -182,8 +182,9 @@ The file is empty for the release run. Besides it:
   timing reason (runs/top_cells.rst). At 10% the eighth pass missed the
   port skew limit, and the ECO does not yet move early port registers.
 - CI (`bash .ci/run`, 12 steps with the top's floorplan check) passed in
-  858 s on a fresh clone with an empty HOME on this machine. The last
-  external CI run, of 11 steps at commit 40f766f, took 1,093 s.
+  810 s on a fresh clone of commit dac5fc3 with an empty HOME on this
+  machine, with a sign-off run beside it. The last external CI run, of 11
+  steps at commit 40f766f, took 1,093 s.
 - The top's global route gave a different database at 6 threads than at 8
   from the same tree, so the stamps count the thread count, and a build
   made at another `NUM_CORES` than the default 8 is not release 1.0's.
