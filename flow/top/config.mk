@@ -75,11 +75,15 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 # ELECTRICAL REPAIR
 # The second pass left 207 pins above the kit's 320 ps slew at the slow
 # corner after routing, most at the ends of long wires that the estimate at
-# global route had passed. The repairs aim 20% inside the limits. With 10%
-# at placement the eighth pass had 541 cells fewer, but seven west port
-# registers came out up to 52.1 ps early against the 50 ps port skew limit,
-# so 20% stays until the routed ECO also brings early port registers back.
-export SLEW_MARGIN = 20
+# global route had passed, so global route repairs 20% inside the limits
+# (flow/top/global_route.tcl). At placement a 20% slew margin added 700
+# buffers in 426 nets, against 459 in 288 at 10% and 324 in 211 with none.
+# Of the 213 nets that only the 20% margin repaired, 186 had neither a setup
+# path under 100 ps of slack nor a slew within 5% of the limit (the top's
+# cell census record, "Repair margins at placement"). The placement's repair
+# aims 10% inside, which keeps a margin for legalisation. The capacitance
+# margin changed no cell at placement.
+export SLEW_MARGIN = 10
 export CAP_MARGIN = 20
 
 # CLOCK TREE

@@ -3,6 +3,12 @@
 # through 1,905 endpoints, one at a time, for over half an hour.
 set ::env(HOLD_SLACK_MARGIN) 15
 
+# SLEW MARGIN
+# Placement repairs 10% inside the slew limit. On one net in ten the routed
+# slew came out over 1.29 times the placement estimate, so the repair at
+# global route, the last before detailed routing, keeps 20%.
+set ::env(SLEW_MARGIN) 20
+
 # CLOCK WIRES
 # With the tree's double-spacing rule on its 560 nets, global routing kept
 # overflow at the rotator column and then relaxed the rule one net per ten
