@@ -82,7 +82,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place.tcl
 # path under 100 ps of slack nor a slew within 5% of the limit (the top's
 # cell census record, "Repair margins at placement"). The placement's repair
 # aims 10% inside, which keeps a margin for legalisation. The capacitance
-# margin changed no cell at placement.
+# margin changed no cell at placement. With 10% the eighth pass had 541
+# routed cells fewer, and seven west port registers up to 52.1 ps early of
+# the mean against the 50 ps port skew limit, which the routed ECO's clock
+# edits now bring back (flow/top/eco_clock.tcl).
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 20
 

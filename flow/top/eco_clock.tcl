@@ -14,6 +14,12 @@
 #   50 ps. Where a tree buffer only hands the clock to such a chain (and to
 #   dummy loads), the chain is fed from the tree buffer's own input instead,
 #   one stage earlier.
+# - Early port registers. With the placement's repair 10% inside the slew
+#   limit, seven west port registers of the eighth pass were clocked up to
+#   52.1 ps before the mean at SS (u_window_writer.beat_samples[250] at
+#   442.9 ps against 495.0 ps), against 50 ps. Those on one leaf net get a
+#   buffer of their own beside them, which delays their clock by one stage,
+#   and a further stage where one was not enough.
 #
 # Every edit goes through the resizer's commands, so that the edited nets'
 # parasitics are estimated again and the rest keep their extracted values,
@@ -221,3 +227,82 @@ dict for {pin register_latency} $latencies {
   incr skipped
 }
 puts "ECO clock: $skipped tree buffers skipped for late port registers"
+
+# EARLY PORT REGISTERS
+# {leaf net name: register clock pins} of the port registers that are early
+# of the mean by more than the aim at some corner and late at none.
+proc early_port_pins {port_names} {
+  lassign [::clock_arrival::measure clk] clock_name latencies means
+  set found {}
+  dict for {pin register_latency} $latencies {
+    if {![dict exists $port_names [get_name [$pin instance]]]} {
+      continue
+    }
+    set early 0
+    set late 0
+    dict for {corner time} $register_latency {
+      set offset [expr {$time - [dict get $means $corner]}]
+      if {$offset < -$::port_skew_aim} {
+        set early 1
+      }
+      if {$offset > 0} {
+        set late 1
+      }
+    }
+    if {$early && !$late} {
+      dict lappend found [[[pin_iterm $pin] getNet] getName] $pin
+    }
+  }
+  return $found
+}
+
+# The port registers' widest offsets from the mean, at each corner.
+proc port_skew_line {port_names} {
+  lassign [::clock_arrival::measure clk] clock_name latencies means
+  set line "ECO clock: port registers against the mean:"
+  foreach corner [dict keys $means] {
+    set low 0.0
+    set high 0.0
+    dict for {pin register_latency} $latencies {
+      if {[dict exists $port_names [get_name [$pin instance]]] && [dict exists $register_latency $corner]} {
+        set offset [expr {([dict get $register_latency $corner] - [dict get $means $corner]) * 1e12}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+      }
+    }
+    append line [format " %s %.1f to %+.1f ps;" $corner $low $high]
+  }
+  return [string trimright $line ";"]
+}
+
+set delayed 0
+for {set stage 1} {$stage <= 3} {incr stage} {
+  set early [early_port_pins $port_names]
+  if {![dict size $early]} {
+    break
+  }
+  dict for {net_name pins} $early {
+    set cx 0.0
+    set cy 0.0
+    foreach pin $pins {
+      lassign [iterm_location [pin_iterm $pin]] x y
+      set cx [expr {$cx + $x / [llength $pins]}]
+      set cy [expr {$cy + $y / [llength $pins]}]
+    }
+    set location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+      -location $location -buffer_name eco_clock_early_$delayed -net_name eco_clock_early_net_$delayed
+    set names {}
+    foreach pin $pins {
+      lappend names [get_full_name $pin]
+    }
+    puts [format "ECO clock: stage %d, %d early port registers on %s get eco_clock_early_%d at (%.1f, %.1f) um: %s" \
+      $stage [llength $pins] $net_name $delayed {*}$location [join $names {, }]]
+    incr delayed
+  }
+}
+puts "ECO clock: $delayed buffers delay early port registers"
+if {[dict size [early_port_pins $port_names]]} {
+  puts "ECO clock: after three stages, [dict size [early_port_pins $port_names]] leaf nets still have early port registers"
+}
+puts [port_skew_line $port_names]
