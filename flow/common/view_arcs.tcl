@@ -144,10 +144,21 @@ set check_template [list "  lu_table_template(view_check) \{" \
 
 # Each pin's checks and clock-to-output groups are replaced. The written
 # groups' output transitions depend on the load alone and are kept.
+#
+# An output's capacitance is set to zero. write_timing_model gives an output
+# the capacitance of the block's own net behind it (10.35 fF on scan_out[0]
+# of the eighth pass's tile at SS), while the clock-to-output tables above
+# are taken with that net's extracted wires already in them, at the load
+# outside. The level above adds a driver pin's capacitance to its net, so it
+# counted the net twice: 24 ps more delay on scan_out[0] in a test netlist
+# at SS, which makes hold at the level above look better than it is. At
+# 1.44 fF outside, the tables (times the 1.05 derate) were within 1.5 ps of
+# the tile timed alone with its SPEF, on scan_out[0] and out_valid.
 set result {}
 set pin ""
 set block {}
 set templates_done 0
+set zeroed 0
 foreach line $original {
   if {!$templates_done && [regexp {^  lu_table_template} $line]} {
     lappend result {*}$check_template
@@ -158,6 +169,7 @@ foreach line $original {
     if {[regexp {^    pin\("(.*)"\) \{$} $line -> pin]} {
       set transitions {}
       set replaced {}
+      set direction ""
     }
     continue
   }
@@ -208,13 +220,22 @@ foreach line $original {
     set pin ""
     continue
   }
+  if {$direction eq "output" && [regexp {^      capacitance : [0-9.]+;$} $line]} {
+    lappend result "      capacitance : 0.0000;"
+    incr zeroed
+    continue
+  }
   lappend result $line
-  if {[regexp {^      direction : input;$} $line]} {
+  regexp {^      direction : (\w+);$} $line -> direction
+  if {$direction eq "input" && [regexp {^      direction : input;$} $line]} {
     lappend result "      max_transition : $input_slew_limit;"
   }
 }
 if {!$templates_done || $pin ne ""} {
   error "unparsed $view_file"
+}
+if {$zeroed != [llength $outputs]} {
+  error "$zeroed output capacitances set to zero in $view_file, for [llength $outputs] outputs"
 }
 
 set stream [open $view_file w]
