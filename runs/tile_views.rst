@@ -213,6 +213,48 @@ and ``[57]`` (350.2 ps), and ``u_tile_4/in_reference[30]`` (340.9 ps) and
 ``[29]`` (336.3 ps). The drop from 42 to 6 comes from the 5 fF that the
 pass-5 view added to every input pin.
 
+Output capacitance
+------------------
+
+The tile's slow view of the eighth pass gave its outputs a capacitance:
+10.35 fF on ``scan_out[0]``, 8.00 fF on ``scan_out[1]``, 2.96 fF on
+``scan_out[3]`` and 0.1 to 0.6 fF on the others. write_timing_model takes it
+from the tile's own net behind the pin. The clock-to-output tables that
+``flow/common/view_arcs.tcl`` writes are taken at each load outside with that
+net's extracted wires in them: at 1.44 fF, times the SDC's 1.05 late derate,
+the slow table's worst edge is within 1.5 ps of the tile timed alone with its
+SPEF (``tests/cases/views/tile_alone.tcl`` on the ninth pass's tile, which
+has the same databases as the eighth pass's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - view table at 1.44 fF, clock slew 5 ps, times 1.05
+     - tile alone at 1.44 fF
+   * - ``scan_out[0]``
+     - 479.0 ps (fall)
+     - 477.51 ps
+   * - ``out_valid``
+     - 396.3 ps (rise)
+     - 394.76 ps
+
+The level above adds a driver pin's capacitance to its net, so each output
+net was counted twice. In a netlist of one view driving one buffer
+(``tests/cases/views/output_cap.tcl``), the net carried 10.71 to 10.85 fF
+with the old view and 0.36 to 0.51 fF with outputs at zero, and the
+clock-to-output delay at ``scan_out[0]`` was 243.51 ps against 219.67 ps.
+Extra delay on a tile output makes hold at the engine look better than it
+is, on the scan paths from the tiles' chain ends most. Flat timing does not
+use the views, and it passed hold in both modes at every corner on the
+release build; sign-off's figures for those paths were the ones off.
+
+The view writer now sets every output's capacitance to zero, and stops if
+it does not find one line for each output (commit 049d962). On the eighth
+pass's tile, the new slow view differs from the old in the 24 output
+capacitance lines only. The ninth pass is the first build of the engine
+against it. The engine's own views already gave its outputs zero.
+
 Not checked
 -----------
 

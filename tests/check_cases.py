@@ -53,9 +53,9 @@ def main():
                 print(f"{name:<10} pass")
 
     # case folders that the generator no longer makes
-    # The hand-off read check's netlist and the bad inputs of the hand-off
-    # and floorplan checks are written by hand.
-    hand_written = {"__pycache__", "handoff", "floorplan"}
+    # The hand-off read check's netlist, the bad inputs of the hand-off
+    # and floorplan checks, and the tile view load test are written by hand.
+    hand_written = {"__pycache__", "handoff", "floorplan", "views"}
     for folder in sorted(CASES_ROOT.iterdir()):
         if folder.is_dir() and folder.name not in generate.CASES and folder.name not in hand_written:
             failed += 1
