@@ -5,19 +5,19 @@ kabru_me,bench_bracket_start_ns,328
 kabru_me,bench_cycles,4720
 kabru_me,bench_vector_latency,78
 kabru_me,bench_vector_latency_spread,0
-kabru_me,cell_area_um2,5826.96
+kabru_me,cell_area_um2,5802.53
 kabru_me,core_area_um2,158510
 kabru_me,die_area_um2,160380
 kabru_me,excepted_endpoints,1126
 kabru_me,exceptions,7
-kabru_me,hold_slack_ns,0.005537
+kabru_me,hold_slack_ns,0.003445
 kabru_me,max_delays_ns,11
 kabru_me,period_ns,1
-kabru_me,power_mw,198.313
-kabru_me,setup_slack_ns,0.022194
+kabru_me,power_mw,198.4
+kabru_me,setup_slack_ns,0.006999
 kabru_me,synth_cells,29485
 kabru_me,timed_endpoints,31838
-kabru_me,wire_length_um,1.32627e+06
+kabru_me,wire_length_um,1.33818e+06
 kabru_tile,bench_block_cycles,64
 kabru_tile,bench_bracket_end_ns,5048
 kabru_tile,bench_bracket_start_ns,328
