@@ -451,3 +451,21 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,769
+   * - top_closure, ninth pass
+     - kabru_tile
+     - fresh clone to GDS (the release build's databases), sign-off with the release bars (runs/excerpts/top_ninth_pass_tile_release.txt)
+     - +11.8 (sign-off)
+     - 0
+     - +15.5 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 3,503
+   * - top_closure, ninth pass
+     - kabru_me
+     - fresh clone to GDS with 10% slew margin at placement, fixed tile views and the two-round ECO, sign-off record run (runs/excerpts/top_ninth_pass.txt)
+     - +7.0 (sign-off)
+     - 0
+     - +3.4 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,803

@@ -470,3 +470,75 @@ port registers (runs/top_closure.rst, eighth pass), so the flow went back to
 20% at placement. The margin's buffers without a timing or slew reason stay
 in the design until the routed ECO brings early port registers back to the
 mean.
+
+Ninth pass
+----------
+
+The ninth pass repaired 10% inside the slew limit at placement, like the
+eighth, with the routed ECO's step for early port registers and the tile
+views whose outputs no longer carry their own net's capacitance
+(runs/top_closure.rst, ninth pass). Its global placement differs from the
+eighth pass's, since the timing-driven placement reads the tile's views.
+The routed top's census (``make top-cell-census`` in the build's checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.0
+     - eighth pass
+     - ninth pass
+   * - port buffers
+     - 569
+     - 569
+     - 571
+   * - placer's repair
+     - 9,612
+     - 9,612
+     - 9,657
+   * - repair_design repeaters
+     - 1,146
+     - 1,057
+     - 1,104
+   * - clock trunk, hubs, taps and feeds
+     - 99
+     - 99
+     - 101
+   * - clock delay pads
+     - 292
+     - 292
+     - 315
+   * - tree builder's buffers and dummy loads
+     - 725
+     - 714
+     - 725
+   * - repeaters on clock nets
+     - 63
+     - 68
+     - 59
+   * - hold buffers
+     - 4,113
+     - 3,657
+     - 3,915
+   * - setup repair and ECO cells
+     - 7
+     - 17
+     - 8
+   * - cells other than taps, row ends, fill and decap
+     - 41,952
+     - 41,411
+     - 41,781
+
+Against release 1.0, the 10% margin takes out 42 repeaters and 198 hold
+buffers, and the routed top has 171 cells fewer (0.4%). Against the eighth
+pass it has 258 hold buffers more; global route alone added 668 against
+493. The two builds differ in the tile views and from global placement on,
+and we did not trace which paths took the extra hold buffers. The views'
+change makes every tile output faster at the engine, by 24 ps at
+``scan_out[0]`` at SS with one buffer as its load, so hold repair on paths
+from the tile outputs is the likely place; this was not checked path by
+path.
+
+The flow keeps 10% at placement: the ninth pass signed off with it
+(runs/top_closure.rst), so the buffers that only the 20% margin added,
+without a timing or slew reason, are out of the design.
