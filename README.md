@@ -8,87 +8,83 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine, release 1.0](runs/top_final.png)
+![routed engine, ninth pass](runs/top_final.png)
 
-The design is **signed off** at both levels as release 1.0. A fresh clone
-with an empty build folder rebuilt both levels to GDS at commit e809b28
-("Internal checks: every clock gate open in reset..."), and `signoff` with
-the release bars passes on that build:
+The design is **signed off** at both levels on the ninth pass. A fresh
+clone with an empty build folder, made at commit 21baa1d ("Routed ECO: early
+port registers get a clock buffer of their own") with the tile view fix of
+049d962 taken in before the tile's view stage, rebuilt both levels to GDS,
+and `signoff` passes on that build:
 
-- `kabru_tile`: SIGNOFF PASS, 28 checks (runs/excerpts/release_tile.txt).
-- `kabru_me`: SIGNOFF PASS, 30 checks (runs/excerpts/release_me.txt).
-- The project's own checks pass on the same build: flat timing in both
-  modes at every corner, the tile views against flat timing, the rotator,
-  the figures, the cell census, the scan flush of every chain and the
-  four-state check (runs/excerpts/release_checks.txt).
+- `kabru_tile`: SIGNOFF PASS with the release bars, 28 checks
+  (runs/excerpts/top_ninth_pass_tile_release.txt).
+- `kabru_me`: SIGNOFF PASS, 29 checks, in the run that wrote the record
+  committed at 3025815 (runs/excerpts/top_ninth_pass.txt), and
+  SIGNOFF PASS with the release bars against that record, 30 checks
+  (runs/excerpts/top_ninth_pass_release.txt).
+- The project's own checks on the same build pass, with one exception:
+  flat timing in both modes at every corner, the rotator, the figures, the
+  cell census, the scan flush of every chain and the four-state check pass;
+  the tile views against flat timing fail at SS, by 0.003 ps over the
+  check's 5 ps on one rotator path (runs/excerpts/top_ninth_pass_checks.txt,
+  runs/top_closure.rst, ninth pass).
 
-The release build reproduced the earlier seventh pass bit for bit, which was
-the sixth pass's routing taken through the routed ECO that also repairs the
-scan outputs as sign-off times them, far clock sinks and a late port
-register (runs/top_closure.rst). runs/release.rst has the record of the run.
-
-Since the release, the routed ECO runs in two rounds, and the second
-repairs on the first round's extracted wires. On the release build the
-second round finds nothing to repair and keeps the database unchanged, so
-the flow at the head of the repository still builds release 1.0. An eighth
-pass with a 10% slew margin at placement, built from a fresh clone, had
-541 cells fewer and failed only sign-off's port skew limit, by 2.1 ps on
-seven west port registers, so the margin went back to 20%
-(runs/top_closure.rst, eighth pass).
+The ninth pass repairs 10% inside the slew limit at placement, where
+release 1.0 repaired 20%, and its tile views no longer count each output's
+own net twice at the engine (runs/tile_views.rst, "Output capacitance").
+Its routed top has 171 cells fewer than release 1.0's (runs/top_cells.rst,
+"Ninth pass"). Release 1.0 (commit e809b28, runs/release.rst) stays the
+earlier signed-off design; the flow at the head of the repository no longer
+builds it, since both changes above move the engine's placement.
 
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
 from a report, a review or a failing test, and coverage runs in CI.
 
+Figures are from the ninth pass (the flow of commit 049d962, its record at
+3025815).
+
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (release run, top) |
+| block period | 64 cycles | 64 | bench workload run (ninth pass, top record run) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches | same run |
-| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 and 15 of 20 (survivors 93, 96, 102, 106, 108, each caught by the internal checks) | same run; release run, tile sign-off (runs/mutants.rst) |
-| tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | release run, tile sign-off |
-| top own cells | about 20,000 | 29,485 after synthesis, 41,924 placed | release run, top sign-off |
-| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the release build |
-| tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | release run, tile sign-off |
-| tile IR drop, DRC, LVS, routing | 1%, clean | pass | release run, tile sign-off |
-| tile power, workload bracket | reported | 10.11 mW | release run, tile sign-off |
-| top setup at SS | 0 ps or better | +22.2 ps | release run, top sign-off |
-| top hold at FF and TT | 0 ps or better | +5.5 ps at FF, +9.8 ps at TT | same run |
-| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 37.3 ps, 38.5 ps | same run |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 and 15 of 20 (survivors 93, 96, 102, 106, 108, each caught by the internal checks) | same run; ninth pass, tile release run (runs/mutants.rst) |
+| tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | ninth pass, tile release run (the release 1.0 tile, same database) |
+| top own cells | about 20,000 | 29,485 after synthesis, 41,753 placed | ninth pass, top record run |
+| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the ninth pass |
+| tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | ninth pass, tile release run |
+| tile IR drop, DRC, LVS, routing | 1%, clean | pass | same run |
+| tile power, workload bracket | reported | 10.11 mW | same run |
+| top setup at SS | 0 ps or better | +7.0 ps | ninth pass, top record run |
+| top hold at FF and TT | 0 ps or better | +3.4 ps at FF, +9.5 ps at TT | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 32.5 ps, 42.5 ps | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
 | top IR drop | 2% | 1.60% | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
 | top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | 198.3 mW (tiles at 10.11 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.1% standard-cell utilization | checks/design_figures.tcl on the release build |
-| top clock insertion (clk, SS) | balanced | 389.6 to 677.6 ps | same script |
-| SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.78% (326 of 41,924) | same script |
-| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +11.8 ps at SS, hold +5.5 ps at FF | checks/flat_timing.tcl on the release build |
-| tile views against flat timing | within 5 ps | 4.9 ps at SS, 3.0 ps at FF, 80 paths each | checks/view_correlation.tcl on the release build |
-| rotator | reported | worst setup +48.7 ps (flat, into u_tile_4), longest bank-to-tile net 273.37 um | checks/rotator.tcl on the release build |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the release build |
-| four-state check after reset | no unknown control output | pass | checks/four_state.py on the release build |
+| top power, workload bracket | reported | 198.4 mW (tiles at 10.11 mW each) | same run |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.0% standard-cell utilization | checks/design_figures.tcl on the ninth pass |
+| top clock insertion (clk, SS) | balanced | 401.6 to 666.2 ps | same script |
+| SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.82% (344 of 41,753) | same script |
+| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +7.9 ps at SS, hold +3.4 ps at FF | checks/flat_timing.tcl on the ninth pass |
+| tile views against flat timing | within 5 ps | **5.003 ps at SS (fails)**, 3.2 ps at FF, 80 paths each | checks/view_correlation.tcl on the ninth pass |
+| rotator | reported | worst setup +12.1 ps (flat, into u_tile_4), longest bank-to-tile net 260.62 um | checks/rotator.tcl on the ninth pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the ninth pass |
+| four-state check after reset | no unknown control output | pass | checks/four_state.py on the ninth pass |
 
 ## Release 1.0
 
 Release 1.0 is the design at commit e809b28, signed off from a fresh clone
-(runs/release.rst). Its record of figures was committed at 1333817. Later
-commits change documents, records, the hand-off views' scripts, CI, the
-stamps and the routed ECO's second round, and none changes what the flow
-builds.
-
-| level | release bars (`signoff run --release`) | record run (`--record`) |
-|---|---|---|
-| `kabru_tile` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 27 checks |
-| `kabru_me` | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 29 checks |
-
-The run's `make signoff` built both levels and ran the project checks, but
-its two sign-off steps stopped at once, because `signoff` takes the release
-bars and `--record` only in separate runs. The record and release runs were
-then made on that build, in that order (runs/release.rst).
+(runs/release.rst), with its record of figures committed at 1333817. It
+passed the release bars at both levels (28 checks at the tile, 30 at the
+top), and its project checks passed, the tile views against flat timing at
+4.9 ps. Its top had setup +22.2 ps at SS, hold +5.5 ps at FF, a port skew of
+37.3 ps and 41,924 placed cells. The ninth pass's record replaced its figures
+in runs/signoff.csv.
 
 `signoff/pending` is empty. The items in "Open items" below are the
 project's own, and none of them is a sign-off check.
@@ -140,10 +136,10 @@ Verilator, Icarus Verilog and Python 3.
 `build/` holds every result and may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
-CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 810 s on
-a fresh clone of commit dac5fc3 with an empty HOME, against its aim of 20
-minutes. The last external CI run, of 11 steps at commit 40f766f, took
-1,093 s.
+CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 1,064 s
+on a fresh clone of commit ef21d16 with an empty HOME, while the ninth
+pass's build ran beside it on eight threads, against its aim of 20 minutes.
+On an otherwise idle machine it took 810 s at commit dac5fc3.
 
 ## Open items
 
@@ -168,11 +164,15 @@ The file is empty for the release run. Besides it:
   read registers 14 ps and 25 ps earlier than zero skew at TT and FF, so the
   rotator's hold there rests on the clock-to-output time and wires, which
   sign-off times against the tile's views.
-- The tile views are compared with flat timing on the 20 worst paths of
-  each group at SS and FF, in func mode only (runs/tile_views.rst). The
-  tile's views give each output the capacitance of its wire inside the
-  tile (up to 10.3 fF), which the top adds to the outside load; the
-  engine's views no longer do, and the tile's were not measured.
+- The tile views against flat timing miss the check's 5 ps at SS on the
+  ninth pass: 5.003 ps on the rotator path through
+  `u_tile_0/in_window[6]`, where the view reads setup better than flat
+  timing. 2.9 ps of it is the tile's clock pin, reached later with the view
+  on four of the eight copies; the likely cause, the clock input net lumped
+  as one capacitance in the view, was not tested (runs/top_closure.rst,
+  ninth pass). Flat timing passes that path by +76.2 ps. The comparison
+  covers the 20 worst paths of each group at SS and FF, in func mode only
+  (runs/tile_views.rst).
 - The engine's Liberty agrees with flat timing within 4.4 ps on every port
   but 19 inputs with long nets inside the engine (up to 25.7 ps, optimistic
   for hold), compared at SS and FF on the sixth pass (doc/integration.rst).
@@ -180,14 +180,23 @@ The file is empty for the release run. Besides it:
   violation it leaves and at any setup miss that it made worse. The second
   also stops at a hold miss. When the router stops on a pin without access
   (DRT-1231), the round runs once more in a new session with that pin's net
-  added. On the eighth pass the second round's repair left +5.5 ps of hold
-  at FF and its routing brought it back to +1.5 ps, on a path that we did
-  not trace.
-- The slew repair margin of 20% at placement adds buffers with no slew or
-  timing reason (runs/top_cells.rst). At 10% the eighth pass missed the
-  port skew limit, and the ECO does not yet move early port registers.
+  added (once on the ninth pass, 8 minutes). On the eighth pass the second
+  round's repair left +5.5 ps of hold at FF and its routing +1.5 ps. That
+  path runs from `u_field_1.enable_q` into the scan input of
+  `u_read_path.g_bank[7].segment_q[152]`, whose capture clock comes 62 ps
+  later through bank 7's gated branch (sign-off's func-mode FF hold report
+  of that build). On the ninth pass the second round's repair left +5.2 ps
+  at FF and its routing +3.4 ps.
+- The routed ECO brings early port registers back to the mean, but on the
+  ninth pass none was early by more than its 40 ps aim, so the port skew
+  limit (32.5 ps) rests on the tree stage's balance, as before. The step
+  was seen to act only on the eighth pass's database (runs/top_closure.rst,
+  ninth pass).
+- The ninth pass has 258 hold buffers more than the eighth, which had the
+  same margins and the old tile views; which paths took them was not
+  traced (runs/top_cells.rst, "Ninth pass").
 - The top's global route gave a different database at 6 threads than at 8
   from the same tree, so the stamps count the thread count, and a build
-  made at another `NUM_CORES` than the default 8 is not release 1.0's.
+  made at another `NUM_CORES` than the default 8 is not the ninth pass's.
   Builds stamped before commit 3cd4111 are out of date under the present
   stamps and are built again from synthesis.
