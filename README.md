@@ -136,10 +136,9 @@ Verilator, Icarus Verilog and Python 3.
 `build/` holds every result and may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
-CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 1,064 s
-on a fresh clone of commit ef21d16 with an empty HOME, while the ninth
-pass's build ran beside it on eight threads, against its aim of 20 minutes.
-On an otherwise idle machine it took 810 s at commit dac5fc3.
+CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 846 s on
+a fresh clone of commit 84a78a4 with an empty HOME, against its aim of 20
+minutes.
 
 ## Open items
 
