@@ -55,7 +55,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # block's hold a few picoseconds worse than the block alone.
 export HOLD_SLACK_MARGIN = 10
 export PROJECT_SDC_FILE = $(SDC_FILE)
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route.tcl
