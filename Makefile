@@ -77,6 +77,7 @@ $(1)-clean:
 endef
 
 tile_floorplan_inputs := flow/common/scan_swap.tcl
+tile_cts_inputs := flow/common/post_cts.tcl
 top_cts_inputs := flow/common/post_cts.tcl flow/top/clock_procs.tcl
 top_vt_inputs := flow/top/extract.tcl flow/top/vt_swap.tcl
 top_eco_inputs := flow/top/eco.tcl flow/top/eco_clock.tcl
@@ -364,9 +365,11 @@ top-cell-census: top-final
 	done
 
 # Every project check, each run to its end so that one failure hides no other.
+check_targets := top-four-state tile-figures tile-scan-flush top-figures top-cell-census \
+  top-flat-timing top-view-correlation top-rotator top-scan-flush
+
 checks:
-	@status=0; for check in top-four-state tile-figures tile-scan-flush top-figures top-cell-census \
-	    top-flat-timing top-view-correlation top-rotator top-scan-flush; do \
+	@status=0; for check in $(check_targets); do \
 	  $(MAKE) --no-print-directory $$check || { echo "check $$check failed"; status=1; }; \
 	done; exit $$status
 
@@ -375,6 +378,12 @@ checks:
 # From a clean checkout: the tile to GDS and its views, the engine against
 # them, then sign-off of both levels and the project checks. Each step is its
 # own make, so that the engine's configuration finds the routed tile's views.
+# The tile's sign-off runs beside the engine's flow on SIDE_CORES threads, and
+# the engine's sign-off beside the checks, three at a time; each sign-off
+# keeps its log in build/signoff. Once built, the levels are not looked at
+# again by these makes, whose thread counts differ from the flow's.
+SIDE_CORES ?= 4
+signoff_built := -o tile-final -o tile-views -o top-final -o top-views
 .PHONY: top-signoff signoff
 
 top-signoff: top-final
@@ -382,9 +391,14 @@ top-signoff: top-final
 
 signoff:
 	$(MAKE) --no-print-directory tile-views
-	$(MAKE) --no-print-directory top-views
-	@status=0; \
-	$(MAKE) --no-print-directory tile-signoff || status=1; \
-	$(MAKE) --no-print-directory top-signoff || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(MAKE) --no-print-directory $(signoff_built) tile-signoff NUM_CORES=$(SIDE_CORES) \
+	  > $(BUILD)/signoff/kabru_tile.log 2>&1 & tile=$$!; \
+	$(MAKE) --no-print-directory top-views || status=1; \
+	wait $$tile || status=1; cat $(BUILD)/signoff/kabru_tile.log; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory $(signoff_built) top-signoff > $(BUILD)/signoff/kabru_me.log 2>&1 & top=$$!; \
+	  $(MAKE) --no-print-directory $(signoff_built) -k -j3 $(check_targets) || status=1; \
+	  wait $$top || status=1; cat $(BUILD)/signoff/kabru_me.log; \
+	fi; \
 	exit $$status
