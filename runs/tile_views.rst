@@ -255,6 +255,50 @@ pass's tile, the new slow view differs from the old in the 24 output
 capacitance lines only. The ninth pass is the first build of the engine
 against it. The engine's own views already gave its outputs zero.
 
+Clock pin
+---------
+
+On the ninth pass the check failed at SS by 3 fs: the largest difference
+was +5.003 ps, on the rotator path into ``u_tile_0/in_window[6]``, with the
+view reading setup better than flat timing (81.217 ps against 76.214 ps).
+The check splits the difference by part; 2.9 ps of it was the arrival at
+the tile's clock pin, later with the view than in flat timing on tiles 0,
+3, 5 and 6, and 1.2 to 1.3 ps later on tiles 4 and 7. The rest, 2.1 ps,
+lies in the view's check arc. At FF the check passed with 3.2 ps.
+
+In the ninth pass's tile the clock port drove two cells across the tile:
+the tree's root ``clkbuf_0_clk`` at (79, 18) um and ``delaybuf_4_clk`` at
+(56, 50) um, from the pin at (56.6, 56.7) um. At SS the net had 7.06 fF of
+wire and 3.35 to 4.53 fF of pins, and the slow view gave the clock pin
+11.59 fF (``report_net clk`` in OpenROAD on the tile's 6_final database
+with its SPEF). A Liberty pin has one lumped capacitance, so the top's
+clock buffer in front of each tile sees all 11.59 fF in the hierarchical
+timing, where flat timing sees the tile's wire with its resistance. The
+delay of that buffer is larger with the view, and the clock reaches the
+tile's pin later. The two other parts of a clock pin's timing, the wire to
+the pin and the tile's insertion, come out the same both ways, since the
+wire's total capacitance is the same and the view's arcs are tabled over
+the pin's slew. We did not time the buffers' delays with each model on
+their own to confirm this split.
+
+Fix
+~~~
+
+The tile's flow now puts one buffer beside the clock pin after the tree is
+built (``flow/tile/post_cts.tcl``): a BUFx12f in the row under the pin
+drives the tree's root and the delay buffer, so the port's load is one
+buffer input (2.26 fF at SS) and a wire of about 1.4 um. The long wire
+lies behind the buffer, inside the tile's arcs, which the view takes from
+the tile's own SPEF. The script stops if the port does not drive exactly
+the new buffer afterwards, or the buffer does not drive every former load.
+On the ninth pass's tile after its tree, without wire parasitics, the
+buffer added 11.5 ps to every flop's insertion at SS, the same on each,
+and the legaliser moved no cell by more than 0.5 um.
+
+The engine's tree script reads the tile's insertion from its slow view and
+drives the tile clock pins that much earlier, so the later insertion needs
+no change at the top.
+
 Not checked
 -----------
 
