@@ -299,6 +299,76 @@ The engine's tree script reads the tile's insertion from its slow view and
 drives the tile clock pins that much earlier, so the later insertion needs
 no change at the top.
 
+Result on the tile
+~~~~~~~~~~~~~~~~~~
+
+The tenth pass's tile, built from a fresh clone at cfc689c, has the buffer
+``clock_entry2969`` at (56.070, 55.350) um. Its slow view gives the clock
+pin 2.40 fF, where the ninth pass's gave 11.59 fF, and an insertion of
+204.8 ps (rise) and 220.9 ps (fall), 20.4 and 21.6 ps more than the ninth
+pass's. The tile's own setup at SS in the flow's final report is +20.1 ps,
+against +11.8 ps on the ninth pass (its placement and routes differ from
+the tree onwards).
+
+We ran the check with this tile (its netlist, SPEF and views) against the
+ninth pass's engine database, whose tree was built for the old view, so its
+slacks are not those of a pass; the differences are what it tests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, group
+     - largest difference, ninth pass's tile
+     - with the entry buffer
+     - clock pin part, before
+     - after
+   * - SS, rotator setup
+     - 5.0
+     - 2.4
+     - 0.0 to +2.9
+     - 0.0 to +0.5
+   * - SS, rotator hold
+     - 2.8
+     - 0.6
+     - 0.0 to +2.5
+     - 0.0 to +0.1
+   * - SS, output setup
+     - 2.1
+     - 1.0
+     - 0.0
+     - 0.0
+   * - SS, output hold
+     - 3.6
+     - 0.7
+     - 0.0
+     - 0.0
+   * - FF, rotator setup
+     - 3.2
+     - 1.1
+     - 0.0 to +2.2
+     - 0.0 to +0.2
+   * - FF, rotator hold
+     - 2.4
+     - 0.3
+     - 0.0 to +2.2
+     - 0.0 to +0.1
+   * - FF, output setup
+     - 1.9
+     - 0.6
+     - 0.0
+     - 0.0
+   * - FF, output hold
+     - 2.3
+     - 0.3
+     - 0.0
+     - 0.0
+
+Differences are in ps, absolute, over the 20 paths of each group. Both
+corners pass (runs/excerpts/tile_clock_entry_correlation.txt). The output
+groups' clock pin part is the capture clock at the top's register and was
+zero before too; their gain lies in the tile's launch, which the check
+counts in the tile's part. We did not split that gain further.
+
 Not checked
 -----------
 
