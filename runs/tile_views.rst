@@ -364,10 +364,11 @@ slacks are not those of a pass; the differences are what it tests.
      - 0.0
 
 Differences are in ps, absolute, over the 20 paths of each group. Both
-corners pass (runs/excerpts/tile_clock_entry_correlation.txt). The output
-groups' clock pin part is the capture clock at the top's register and was
-zero before too; their gain lies in the tile's launch, which the check
-counts in the tile's part. We did not split that gain further.
+corners pass (runs/excerpts/tile_clock_entry_correlation.txt). For an
+output path the clock pin part is the capture clock at the top's register,
+zero both times; the launch clock's arrival at the tile's clock pin falls
+in the check's top part, which at SS went from +2.9 ps to +0.5 ps on the
+output hold paths of tile 5.
 
 Not checked
 -----------
