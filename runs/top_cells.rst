@@ -532,12 +532,39 @@ The routed top's census (``make top-cell-census`` in the build's checks):
 Against release 1.0, the 10% margin takes out 42 repeaters and 198 hold
 buffers, and the routed top has 171 cells fewer (0.4%). Against the eighth
 pass it has 258 hold buffers more; global route alone added 668 against
-493. The two builds differ in the tile views and from global placement on,
-and we did not trace which paths took the extra hold buffers. The views'
-change makes every tile output faster at the engine, by 24 ps at
-``scan_out[0]`` at SS with one buffer as its load, so hold repair on paths
-from the tile outputs is the likely place; this was not checked path by
-path.
+493. The two builds differ in the tile views and from global placement on.
+
+We counted the hold buffers of both builds by what drives the first buffer
+of each chain (``tests/cases/census/hold_sources.tcl``, run in OpenROAD on
+each build's databases after the tree, after global route and at the end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - source of the chain
+     - eighth pass: chains, buffers after the tree, after global route, at the end
+     - ninth pass: the same
+   * - ``win_tdata`` ports
+     - 371; 1,206, 1,230, 1,230
+     - 372; 1,275, 1,519, 1,519
+   * - registers
+     - 1,144; 1,022, 1,449, 1,453
+     - 1,131; 1,083, 1,523, 1,524
+   * - other logic
+     - 432; 897, 919, 919
+     - 425; 780, 794, 798
+   * - other ports and SRAMs
+     - 51; 33, 53, 55
+     - 55; 37, 65, 74
+
+(The chain counts are those at the end.) The extra buffers lie on the
+window port's paths into the window writer: 289 more at the end, 244 of
+them from global route's repair, where the eighth pass added 24 there, in
+the same 371 or 372 chains, so each chain is longer (3.3 buffers against
+4.1 on average). No chain in either build starts at a tile output, so the
+views' change to the tile outputs, which we had taken for the likely
+place, is not where they went. Why the window port's hold got worse at
+global route on the ninth pass was not traced.
 
 The flow keeps 10% at placement: the ninth pass signed off with it
 (runs/top_closure.rst), so the buffers that only the 20% margin added,

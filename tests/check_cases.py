@@ -55,7 +55,7 @@ def main():
     # case folders that the generator no longer makes
     # The hand-off read check's netlist, the bad inputs of the hand-off
     # and floorplan checks, and the tile view load test are written by hand.
-    hand_written = {"__pycache__", "handoff", "floorplan", "views"}
+    hand_written = {"__pycache__", "census", "handoff", "floorplan", "views"}
     for folder in sorted(CASES_ROOT.iterdir()):
         if folder.is_dir() and folder.name not in generate.CASES and folder.name not in hand_written:
             failed += 1

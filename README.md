@@ -192,8 +192,10 @@ The file is empty for the release run. Besides it:
   was seen to act only on the eighth pass's database (runs/top_closure.rst,
   ninth pass).
 - The ninth pass has 258 hold buffers more than the eighth, which had the
-  same margins and the old tile views; which paths took them was not
-  traced (runs/top_cells.rst, "Ninth pass").
+  same margins and the old tile views. They lie on the window port's paths
+  (`win_tdata`, 289 more, 244 of them from global route's repair), in
+  longer chains, not on the tile outputs; why that port's hold got worse
+  at global route was not traced (runs/top_cells.rst, "Ninth pass").
 - The top's global route gave a different database at 6 threads than at 8
   from the same tree, so the stamps count the thread count, and a build
   made at another `NUM_CORES` than the default 8 is not the ninth pass's.
