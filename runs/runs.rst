@@ -469,3 +469,21 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,803
+   * - top_closure, tenth pass
+     - kabru_tile
+     - one make signoff from a fresh clone at cfc689c, with the clock entry buffer; sign-off record run (runs/excerpts/top_tenth_pass_tile.txt)
+     - +20.1 (sign-off)
+     - 0
+     - +15.2 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 3,503
+   * - top_closure, tenth pass
+     - kabru_me
+     - the same make signoff: GDS, sign-off record run and every project check passed (runs/excerpts/top_tenth_pass.txt, top_tenth_pass_checks.txt)
+     - +20.5 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,762

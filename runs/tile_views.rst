@@ -370,6 +370,16 @@ zero both times; the launch clock's arrival at the tile's clock pin falls
 in the check's top part, which at SS went from +2.9 ps to +0.5 ps on the
 output hold paths of tile 5.
 
+On the tenth pass
+~~~~~~~~~~~~~~~~~
+
+The tenth pass built the engine against the tile with the entry buffer, in
+one ``make signoff`` (runs/top_closure.rst, tenth pass). The check passed
+at both corners there: the largest difference was 2.4 ps at SS, on the
+output setup path from ``u_tile_3/out_cost[2]`` into
+``u_reduction.pair_cost_q[25]``, and 0.9 ps at FF, on the rotator path into
+``u_tile_7/in_window[28]`` (runs/excerpts/top_tenth_pass_checks.txt).
+
 Not checked
 -----------
 

@@ -569,3 +569,53 @@ global route on the ninth pass was not traced.
 The flow keeps 10% at placement: the ninth pass signed off with it
 (runs/top_closure.rst), so the buffers that only the 20% margin added,
 without a timing or slew reason, are out of the design.
+
+Tenth pass
+----------
+
+The tenth pass (runs/top_closure.rst, tenth pass) has the same margins as
+the ninth and the tile with its clock entry buffer. The routed top's census
+from the checks of its ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ninth pass
+     - tenth pass
+   * - port buffers
+     - 571
+     - 569
+   * - placer's repair
+     - 9,657
+     - 9,569
+   * - repair_design repeaters
+     - 1,104
+     - 1,032
+   * - clock trunk, hubs, taps and feeds
+     - 101
+     - 99
+   * - clock delay pads
+     - 315
+     - 327
+   * - tree builder's buffers and dummy loads
+     - 725
+     - 723
+   * - repeaters on clock nets
+     - 59
+     - 61
+   * - hold buffers
+     - 3,915
+     - 3,673
+   * - setup repair and ECO cells
+     - 8
+     - 14
+   * - cells other than taps, row ends, fill and decap
+     - 41,781
+     - 41,393
+
+By the source of each chain (``tests/cases/census/hold_sources.tcl`` on the
+final database), the window port's paths hold 1,257 hold buffers in 372
+chains, against 1,519 on the ninth pass and 1,230 on the eighth; registers
+start 1,488 buffers in 1,102 chains, other logic 872 in 417. The routed top
+has 388 cells fewer than the ninth pass's and 559 fewer than release 1.0's.
