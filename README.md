@@ -8,83 +8,88 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine, ninth pass](runs/top_final.png)
+![routed engine, tenth pass](runs/top_final.png)
 
-The design is **signed off** at both levels on the ninth pass. A fresh
-clone with an empty build folder, made at commit 21baa1d ("Routed ECO: early
-port registers get a clock buffer of their own") with the tile view fix of
-049d962 taken in before the tile's view stage, rebuilt both levels to GDS,
-and `signoff` passes on that build:
+The design is **signed off** at both levels on the tenth pass: one
+`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit cfc689c
+("make signoff: the tile's sign-off beside the engine's flow, the checks
+beside the engine's sign-off"), with an empty build folder and an empty
+HOME, built both levels to GDS and ended with exit status 0:
 
-- `kabru_tile`: SIGNOFF PASS with the release bars, 28 checks
-  (runs/excerpts/top_ninth_pass_tile_release.txt).
-- `kabru_me`: SIGNOFF PASS, 29 checks, in the run that wrote the record
-  committed at 3025815 (runs/excerpts/top_ninth_pass.txt), and
-  SIGNOFF PASS with the release bars against that record, 30 checks
-  (runs/excerpts/top_ninth_pass_release.txt).
-- The project's own checks on the same build pass, with one exception:
-  flat timing in both modes at every corner, the rotator, the figures, the
-  cell census, the scan flush of every chain and the four-state check pass;
-  the tile views against flat timing fail at SS, by 0.003 ps over the
-  check's 5 ps on one rotator path (runs/excerpts/top_ninth_pass_checks.txt,
-  runs/top_closure.rst, ninth pass).
+- `kabru_tile`: SIGNOFF PASS, 27 checks (runs/excerpts/top_tenth_pass_tile.txt).
+- `kabru_me`: SIGNOFF PASS, 29 checks, goals included
+  (runs/excerpts/top_tenth_pass.txt). Its record is committed in
+  runs/signoff.csv.
+- Every project check that `make checks` runs passed on the same build:
+  flat timing in both modes at every corner, the tile views against flat
+  timing at SS and FF, the rotator, the figures of both levels (SLVT share,
+  utilization, outline, skew and insertion), the cell census, the scan
+  flush of every chain and the four-state check
+  (runs/excerpts/top_tenth_pass_checks.txt).
 
-The ninth pass repairs 10% inside the slew limit at placement, where
-release 1.0 repaired 20%, and its tile views no longer count each output's
-own net twice at the engine (runs/tile_views.rst, "Output capacitance").
-Its routed top has 171 cells fewer than release 1.0's (runs/top_cells.rst,
-"Ninth pass"). Release 1.0 (commit e809b28, runs/release.rst) stays the
-earlier signed-off design; the flow at the head of the repository no longer
-builds it, since both changes above move the engine's placement.
+The tenth pass differs from the ninth in one design change: the tile's
+clock port drives a single buffer beside its pin, so that the tile's view
+states the pin's load as one buffer input and no longer puts the tile's
+clock up to 2.9 ps late at the engine (runs/tile_views.rst, "Clock pin").
+The view check, which the ninth pass failed by 0.003 ps, now agrees within
+2.4 ps. Hold at FF passes by only +0.4 ps (see "Open items").
 
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
 from a report, a review or a failing test, and coverage runs in CI.
 
-Figures are from the ninth pass (the flow of commit 049d962, its record at
-3025815).
+Figures are from the tenth pass (the flow of commit cfc689c, built by
+`make signoff`; runs/top_closure.rst, "Tenth pass").
 
 | target | specification | measured | source |
 |---|---|---|---|
-| block period | 64 cycles | 64 | bench workload run (ninth pass, top record run) |
+| block period | 64 cycles | 64 | bench workload run (tenth pass, top record run) |
 | vector latency | at most 80, fixed | 78, spread 0 | same run |
 | results against the reference model | bit-exact | 12 of 12 bench runs pass, RTL and final netlist | same run (bench, gatesim) |
 | RTL coverage | 90% lines and branches | 100% lines, 99.1% branches | same run |
-| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 and 15 of 20 (survivors 93, 96, 102, 106, 108, each caught by the internal checks) | same run; ninth pass, tile release run (runs/mutants.rst) |
-| tile cells | about 24,000 | 26,805 after synthesis, 27,138 placed | ninth pass, tile release run (the release 1.0 tile, same database) |
-| top own cells | about 20,000 | 29,485 after synthesis, 41,753 placed | ninth pass, top record run |
-| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the ninth pass |
-| tile setup at SS, hold at FF | 0 ps or better | +11.8 ps, +15.5 ps | ninth pass, tile release run |
+| mutants | 85% and 70% | top 28 of 30 and 18 of 20 (survivors 3, 16, 100, 106); tile 30 of 30 and 15 of 20 (survivors 93, 96, 102, 106, 108, each caught by the internal checks) | same run; tenth pass, tile record run (runs/mutants.rst) |
+| tile cells | about 24,000 | 26,805 after synthesis, 27,129 placed | tenth pass, tile record run; checks/design_figures.tcl |
+| top own cells | about 20,000 | 29,485 after synthesis, 41,365 placed | tenth pass, top record run; checks/design_figures.tcl |
+| tile utilization | 58% | 58.1% routed | checks/design_figures.tcl on the tenth pass |
+| tile setup at SS, hold at FF | 0 ps or better | +20.1 ps, +15.2 ps | tenth pass, tile record run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | same run |
-| tile power, workload bracket | reported | 10.11 mW | same run |
-| top setup at SS | 0 ps or better | +7.0 ps | ninth pass, top record run |
-| top hold at FF and TT | 0 ps or better | +3.4 ps at FF, +9.5 ps at TT | same run |
-| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 32.5 ps, 42.5 ps | same run |
+| tile power, workload bracket | reported | 10.12 mW | same run |
+| top setup at SS | 0 ps or better | +20.5 ps | tenth pass, top record run |
+| top hold at FF and TT | 0 ps or better | +0.4 ps at FF, +8.2 ps at TT (+11.2 ps at SS) | same run |
+| top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 42.1 ps at SS, 45.8 ps | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
 | top IR drop | 2% | 1.60% | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
 | top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | 198.4 mW (tiles at 10.11 mW each) | same run |
-| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.0% standard-cell utilization | checks/design_figures.tcl on the ninth pass |
-| top clock insertion (clk, SS) | balanced | 401.6 to 666.2 ps | same script |
-| SLVT share | at most 25% per level | tile 0.13% (35 of 27,138 cells); top 0.82% (344 of 41,753) | same script |
-| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +7.9 ps at SS, hold +3.4 ps at FF | checks/flat_timing.tcl on the ninth pass |
-| tile views against flat timing | within 5 ps | **5.003 ps at SS (fails)**, 3.2 ps at FF, 80 paths each | checks/view_correlation.tcl on the ninth pass |
-| rotator | reported | worst setup +12.1 ps (flat, into u_tile_4), longest bank-to-tile net 260.62 um | checks/rotator.tcl on the ninth pass |
-| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the ninth pass |
-| four-state check after reset | no unknown control output | pass | checks/four_state.py on the ninth pass |
+| top power, workload bracket | reported | 198.1 mW (tiles at 10.12 mW each) | same run |
+| top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.0% standard-cell utilization | checks/design_figures.tcl on the tenth pass |
+| top clock insertion (clk, SS) | balanced | 405.5 to 654.6 ps | same script |
+| SLVT share | at most 25% per level | tile 0.13% (35 of 27,129 cells); top 0.81% (334 of 41,365) | same script |
+| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +20.1 ps at SS, hold +0.4 ps at FF | checks/flat_timing.tcl on the tenth pass |
+| tile views against flat timing | within 5 ps | 2.4 ps at SS, 0.9 ps at FF, 80 paths each | checks/view_correlation.tcl on the tenth pass |
+| rotator | reported | worst setup +46.8 ps (flat, into u_tile_7), longest bank-to-tile net 301.61 um | checks/rotator.tcl on the tenth pass |
+| scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the tenth pass |
+| four-state check after reset | no unknown control output | pass | checks/four_state.py on the tenth pass |
 
-## Release 1.0
+## Earlier signed-off builds
 
 Release 1.0 is the design at commit e809b28, signed off from a fresh clone
 (runs/release.rst), with its record of figures committed at 1333817. It
 passed the release bars at both levels (28 checks at the tile, 30 at the
 top), and its project checks passed, the tile views against flat timing at
 4.9 ps. Its top had setup +22.2 ps at SS, hold +5.5 ps at FF, a port skew of
-37.3 ps and 41,924 placed cells. The ninth pass's record replaced its figures
-in runs/signoff.csv.
+37.3 ps and 41,924 placed cells.
+
+The ninth pass (the flow of commit 049d962, record 3025815) passed the
+release bars at both levels from a fresh clone, with setup +7.0 ps at SS,
+hold +3.4 ps at FF and a port skew of 32.5 ps, but failed the tile views
+against flat timing at SS by 0.003 ps, and was built by separate makes with
+the view fix pulled in mid-build (runs/top_closure.rst, "Ninth pass"). The
+tenth pass's record replaced both in runs/signoff.csv. The flow at the
+head builds neither: release 1.0 had another slew margin and the earlier
+tile views, and the ninth pass's tile had no clock entry buffer.
 
 `signoff/pending` is empty. The items in "Open items" below are the
 project's own, and none of them is a sign-off check.
@@ -163,15 +168,16 @@ The file is empty for the release run. Besides it:
   read registers 14 ps and 25 ps earlier than zero skew at TT and FF, so the
   rotator's hold there rests on the clock-to-output time and wires, which
   sign-off times against the tile's views.
-- The tile views against flat timing miss the check's 5 ps at SS on the
-  ninth pass: 5.003 ps on the rotator path through
-  `u_tile_0/in_window[6]`, where the view reads setup better than flat
-  timing. 2.9 ps of it is the tile's clock pin, reached later with the view
-  on four of the eight copies; the likely cause, the clock input net lumped
-  as one capacitance in the view, was not tested (runs/top_closure.rst,
-  ninth pass). Flat timing passes that path by +76.2 ps. The comparison
-  covers the 20 worst paths of each group at SS and FF, in func mode only
-  (runs/tile_views.rst).
+- Hold at FF on the tenth pass is +0.4 ps at sign-off, on a scan path
+  between two window-writer registers
+  (`u_window_writer.g_lane[12].u_convert.value[9]` into the scan input of
+  `u_window_writer.beat_samples[6]`), and flat timing gives the same. The
+  routed ECO's first round took FF hold to +5.5 ps before routing, and the
+  new routes of its changed nets took it back to +0.4 ps; the second round
+  acts only on a miss, so it kept the result. The design passes, with no
+  room at that corner.
+- The tile views against flat timing are compared on the 20 worst paths of
+  each group at SS and FF, in func mode only (runs/tile_views.rst).
 - The engine's Liberty agrees with flat timing within 4.4 ps on every port
   but 19 inputs with long nets inside the engine (up to 25.7 ps, optimistic
   for hold), compared at SS and FF on the sixth pass (doc/integration.rst).
@@ -185,19 +191,28 @@ The file is empty for the release run. Besides it:
   `u_read_path.g_bank[7].segment_q[152]`, whose capture clock comes 62 ps
   later through bank 7's gated branch (sign-off's func-mode FF hold report
   of that build). On the ninth pass the second round's repair left +5.2 ps
-  at FF and its routing +3.4 ps.
+  at FF and its routing +3.4 ps. On the tenth pass the first round's
+  routing left +0.4 ps at FF and the second round found nothing to repair;
+  the first round did not stop on DRT-1231.
 - The routed ECO brings early port registers back to the mean, but on the
-  ninth pass none was early by more than its 40 ps aim, so the port skew
-  limit (32.5 ps) rests on the tree stage's balance, as before. The step
-  was seen to act only on the eighth pass's database (runs/top_closure.rst,
-  ninth pass).
-- The ninth pass has 258 hold buffers more than the eighth, which had the
-  same margins and the old tile views. They lie on the window port's paths
+  ninth and tenth passes none was early by more than its 40 ps aim, so the
+  port skew limit rests on the tree stage's balance (32.5 ps on the ninth
+  pass, 42.1 ps on the tenth, against 50 ps). A late port register is not
+  moved: on the tenth pass `u_reduction.pair_cost_q[10]` was 42.2 ps late
+  by the ECO's measure, with no tree buffer above it that could be skipped.
+  The early-register step was seen to act only on the eighth pass's
+  database (runs/top_closure.rst, ninth pass).
+- The ninth pass had 258 hold buffers more than the eighth, which had the
+  same margins and the old tile views. They lay on the window port's paths
   (`win_tdata`, 289 more, 244 of them from global route's repair), in
   longer chains, not on the tile outputs; why that port's hold got worse
-  at global route was not traced (runs/top_cells.rst, "Ninth pass").
+  at global route was not traced. The tenth pass has 1,257 there, near the
+  eighth pass's 1,230 (runs/top_cells.rst, "Ninth pass" and "Tenth pass").
+- Global route's hold repair on the tenth pass stopped short of its 15 ps
+  margin (+7.5 ps at FF, worst on scan inputs in bank 2's chain), and its
+  log reports 5 hold buffers where the database gained 505.
 - The top's global route gave a different database at 6 threads than at 8
   from the same tree, so the stamps count the thread count, and a build
-  made at another `NUM_CORES` than the default 8 is not the ninth pass's.
+  made at another `NUM_CORES` than the default 8 is not the tenth pass's.
   Builds stamped before commit 3cd4111 are out of date under the present
   stamps and are built again from synthesis.
