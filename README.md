@@ -16,7 +16,8 @@ The design is **signed off** at both levels on the tenth pass: one
 beside the engine's sign-off"), with an empty build folder and an empty
 HOME, built both levels to GDS and ended with exit status 0:
 
-- `kabru_tile`: SIGNOFF PASS, 27 checks (runs/excerpts/top_tenth_pass_tile.txt).
+- `kabru_tile`: SIGNOFF PASS, 27 checks, its goal included
+  (runs/excerpts/top_tenth_pass_tile.txt).
 - `kabru_me`: SIGNOFF PASS, 29 checks, goals included
   (runs/excerpts/top_tenth_pass.txt). Its record is committed in
   runs/signoff.csv.
@@ -130,7 +131,7 @@ Verilator, Icarus Verilog and Python 3.
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, the tile views against flat timing, rotator, figures, cell census, scan flush, four-state) |
 | `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
-| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks; the tile's sign-off runs beside the engine's flow on `SIDE_CORES` threads (4) and the checks three at a time beside the engine's sign-off, whose logs are in `build/signoff`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `signoff run signoff/kabru_me.toml --release` | the release bars, against the committed record (the tile first, since the top reads its report) |
 | `make handoff` | the views of both levels, then `make handoff-pack` |
 | `make handoff-pack` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per sign-off mode of both levels in `build/handoff`, then `make handoff-check` |
