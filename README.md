@@ -142,9 +142,9 @@ Verilator, Icarus Verilog and Python 3.
 `build/` holds every result and may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
-CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 846 s on
-a fresh clone of commit 84a78a4 with an empty HOME, against its aim of 20
-minutes.
+CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 946 s on
+a fresh clone of commit 8ed823a with an empty HOME, with the tile's release
+run beside it, against its aim of 20 minutes.
 
 ## Open items
 
