@@ -471,7 +471,7 @@ without taps.
      - 5,803
    * - top_closure, tenth pass
      - kabru_tile
-     - one make signoff from a fresh clone at cfc689c, with the clock entry buffer; sign-off record run (runs/excerpts/top_tenth_pass_tile.txt)
+     - one make signoff from a fresh clone at cfc689c, with the clock entry buffer; sign-off record run, then the release bars (runs/excerpts/top_tenth_pass_tile.txt, top_tenth_pass_tile_release.txt)
      - +20.1 (sign-off)
      - 0
      - +15.2 (sign-off)
@@ -480,7 +480,7 @@ without taps.
      - 3,503
    * - top_closure, tenth pass
      - kabru_me
-     - the same make signoff: GDS, sign-off record run and every project check passed (runs/excerpts/top_tenth_pass.txt, top_tenth_pass_checks.txt)
+     - the same make signoff: GDS, sign-off record run and every project check passed, then the release bars (runs/excerpts/top_tenth_pass.txt, top_tenth_pass_checks.txt, top_tenth_pass_release.txt)
      - +20.5 (sign-off)
      - 0
      - +0.4 (sign-off)

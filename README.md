@@ -21,6 +21,10 @@ HOME, built both levels to GDS and ended with exit status 0:
 - `kabru_me`: SIGNOFF PASS, 29 checks, goals included
   (runs/excerpts/top_tenth_pass.txt). Its record is committed in
   runs/signoff.csv.
+- After it, on the same build, both levels passed the release bars against
+  that record: `kabru_tile` 28 checks, `kabru_me` 30 checks
+  (runs/excerpts/top_tenth_pass_tile_release.txt,
+  runs/excerpts/top_tenth_pass_release.txt).
 - Every project check that `make checks` runs passed on the same build:
   flat timing in both modes at every corner, the tile views against flat
   timing at SS and FF, the rotator, the figures of both levels (SLVT share,
