@@ -41,9 +41,10 @@ has room west of the first bank column and the sequencer, vector queue and
 vector fields east of the last one.
 
 The spine is the core height less two tiles, 265.14 - 2 x 56.70 = 151.74 um.
-The two bank rows abut at its middle and take 2 x 46.8 = 93.6 um, which
-leaves a macro-free channel of 29.1 um along each tile row for the tile
-buses.
+The two bank rows take 2 x 46.8 = 93.6 um at its middle and stand 1.08 um
+apart, which leaves a macro-free channel of 28.53 um along each tile row for
+the tile buses. The rows abutted in the first pass, whose router left
+spacing markers between a bank's lowest pin and the bank below.
 
 Spine
 -----
@@ -74,11 +75,50 @@ and control bits, about 2,000 to 2,130 signals.
 - Over a bank only M6 runs west to east, with about 10 usable tracks per um
   after the router's adjustment and the SRAMs' supply vias.
 - A macro-free channel gives about 37 tracks per um on M2, M4 and M6.
-- Two 29.1 um channels and 93.6 um of banks give about 3,090 tracks, so the
-  cut runs at 65 to 69%, against 76 to 81% for 23 um channels.
+- Two 28.53 um channels, the 1.08 um gap and 93.6 um of banks give about
+  3,090 tracks, so the cut runs at 65 to 69%, against 76 to 81% for 23 um
+  channels.
 
-Global-route congestion at this cut decides the final height, and is
-recorded with each top-level run.
+Outline
+-------
+
+The cut sets the height, so the outline is 600 x 267.3 um, a ratio of
+2.24:1 where the statement of work asks for about 5:2. At 5:2 the die would
+be 240 um high. The 27.3 um between the two go to the tile-bus channels and
+cost 16,380 um2, 10% of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - die height
+     - channels
+     - tracks across the cut
+     - load at 2,000 to 2,130 signals
+     - measured at global route
+   * - 240 um (5:2)
+     - 14.9 um
+     - about 2,080
+     - 96 to 103%
+     - not run
+   * - 255.15 um (2.35:1)
+     - 23.0 um
+     - about 2,640
+     - 76 to 81%
+     - run C: about 2,250 wires across the bank column next to the
+       rotator (85%), the congestion map near full in the rotator column
+       and at the channel mouths
+   * - 267.3 um (2.24:1)
+     - 29.1 um, 28.53 um from the second pass
+     - about 3,090
+     - 65 to 69%
+     - run D: about 2,180 wires (71%); second pass: 3,089 nets across
+       the rotator column
+
+Runs C and D are in the run record "Top trial placement" (Congestion), and
+the second pass in "Top closure". Global route found no overflow in any of
+them. The hotspot inside the rotator column comes from the column's own
+cells and did not move with the channels. No die of 5:2 was placed, since
+its cut would need about as many tracks as it has.
 
 Floorplan check
 ---------------
