@@ -225,15 +225,55 @@ top-report: top-place
 TOP_VIEWS := $(BUILD)/kabru_me/views
 SRAM_LIB_FILES := $(foreach ram,fakeram7_64x256 fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(ram).lib)
 top_orfs = $(call orfs,kabru_me,top) 'DONT_USE_CELLS=$(DONT_USE)'
-top_view = $(top_orfs) run VIEWS_DIR=$(TOP_VIEWS) RUN_SCRIPT=$(CURDIR)/flow/$(if $(filter views,$(1)),top,common)/$(1).tcl \
-  RUN_LOG_NAME_STEM=7_$(1)$(if $(2),_$(2)) $(if $(2),VIEW_CORNER=$(2)) \
+# $(1) the engine's folder, kabru_me or kabru_me_ports, $(2) script, $(3) corner
+engine_view = $(call orfs,$(1),top) 'DONT_USE_CELLS=$(DONT_USE)' run VIEWS_DIR=$(BUILD)/$(1)/views \
+  RUN_SCRIPT=$(CURDIR)/flow/$(if $(filter views,$(2)),top,common)/$(2).tcl \
+  RUN_LOG_NAME_STEM=7_$(2)$(if $(3),_$(3)) $(if $(3),VIEW_CORNER=$(3)) \
   'VIEW_MACRO_LIBS=$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib'
+top_view = $(call engine_view,kabru_me,$(1),$(2))
 
 top-views: top-final
 	$(call top_view,abstract)
 	$(call top_view,views,slow)
 	$(call top_view,views,fast)
 	$(call top_view,views,typical)
+
+# ---------------------------------------------------------------------------
+# PORT ECO
+# On the signed-off engine, every port whose net inside the engine holds a
+# long wire, or reaches more than one pin, gets one buffer at its pin
+# (flow/top/ports_eco.tcl), so that the engine's views state each port as the
+# chip sees it. Only the new cells move and only their nets are routed again.
+# The flow's final stage then writes the database, netlist, SPEF and GDS in
+# build/kabru_me_ports as it does for the engine, and the views are written
+# the same way. Integration takes this engine.
+PORTS := $(BUILD)/kabru_me_ports
+ports_orfs = $(call orfs,kabru_me_ports,top) 'DONT_USE_CELLS=$(DONT_USE)'
+ports_eco_inputs := flow/top/ports_eco.tcl
+.PHONY: top-ports top-ports-views top-ports-signoff
+
+top-ports: top-final
+	@if $(PYTHON) flow/common/stamp.py $(PORTS)/stamps/eco --stage route --stage final --config flow/top/config.mk \
+	    --previous $(BUILD)/kabru_me/stamps/final --inputs $(ports_eco_inputs) -- $(ports_orfs); then \
+	  echo "kabru_me_ports eco is up to date"; \
+	else \
+	  mkdir -p $(PORTS)/results && \
+	  $(ports_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/ports_eco.tcl RUN_LOG_NAME_STEM=5_ports_round1 \
+	    PORTS_BASE=$(BUILD)/kabru_me/results ECO_ROUND=1 && \
+	  $(ports_orfs) run RUN_SCRIPT=$(CURDIR)/flow/top/ports_eco.tcl RUN_LOG_NAME_STEM=5_ports_round2 \
+	    PORTS_BASE=$(BUILD)/kabru_me/results ECO_ROUND=2 && \
+	  $(ports_orfs) do-finish do-gds && \
+	  mv $(PORTS)/stamps/eco.new $(PORTS)/stamps/eco; \
+	fi
+
+top-ports-views: top-ports
+	$(call engine_view,kabru_me_ports,abstract)
+	$(call engine_view,kabru_me_ports,views,slow)
+	$(call engine_view,kabru_me_ports,views,fast)
+	$(call engine_view,kabru_me_ports,views,typical)
+
+top-ports-signoff: top-ports
+	signoff run signoff/kabru_me_ports.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me_ports
 
 # HAND-OFF
 # GDS, LEF, Liberty at the three corners, netlist and SPEF of each level, and
@@ -242,33 +282,37 @@ top-views: top-final
 # The flow's own 6_final.sdc stays out: it leaves scan_en free and bounds the
 # scan ports, which no sign-off mode does.
 HANDOFF := $(BUILD)/handoff
+# The engine is packed from the port ECO's folder.
+HANDOFF_ENGINE ?= kabru_me_ports
 signoff_modes = $(shell sed -n '/^\[\[mode\]\]/,/^$$/s/^name = "\(.*\)"$$/\1/p' signoff/$(1).toml)
-handoff_sdc = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/handoff_sdc.tcl \
+# $(1) design, $(2) flow folder, $(3) mode, $(4) macro views, $(5) build folder
+handoff_sdc = $(call orfs,$(5),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/handoff_sdc.tcl \
   RUN_LOG_NAME_STEM=8_handoff_sdc_$(3) HANDOFF_MODE=$(3) HANDOFF_CONFIG=$(CURDIR)/signoff/$(1).toml \
   HANDOFF_DIR=$(HANDOFF)/$(1) $(if $(4),'HANDOFF_MACRO_LIBS=$(4)')
 
 .PHONY: handoff-pack handoff-check
 
-handoff: tile-views top-views
+handoff: tile-views top-ports-views
 	$(MAKE) --no-print-directory handoff-pack
 
 handoff-pack:
-	@for design in kabru_tile kabru_me; do \
+	@for pair in kabru_tile:kabru_tile kabru_me:$(HANDOFF_ENGINE); do \
+	  design=$${pair%%:*}; folder=$(BUILD)/$${pair#*:}; \
 	  rm -rf $(HANDOFF)/$$design && mkdir -p $(HANDOFF)/$$design && \
-	  cp $(BUILD)/$$design/results/6_final.gds $(HANDOFF)/$$design/$$design.gds && \
-	  cp $(BUILD)/$$design/results/6_final.v $(HANDOFF)/$$design/$$design.v && \
-	  cp $(BUILD)/$$design/results/6_final.spef $(HANDOFF)/$$design/$$design.spef && \
-	  cp $(BUILD)/$$design/views/$$design.lef $(HANDOFF)/$$design/ && \
+	  cp $$folder/results/6_final.gds $(HANDOFF)/$$design/$$design.gds && \
+	  cp $$folder/results/6_final.v $(HANDOFF)/$$design/$$design.v && \
+	  cp $$folder/results/6_final.spef $(HANDOFF)/$$design/$$design.spef && \
+	  cp $$folder/views/$$design.lef $(HANDOFF)/$$design/ && \
 	  for corner in slow typical fast; do \
-	    cp $(BUILD)/$$design/views/$${design}_$$corner.lib $(HANDOFF)/$$design/ || exit 1; \
+	    cp $$folder/views/$${design}_$$corner.lib $(HANDOFF)/$$design/ || exit 1; \
 	  done || exit 1; \
 	done
 	@test -n "$(call signoff_modes,kabru_tile)" && test -n "$(call signoff_modes,kabru_me)"
 	@for mode in $(call signoff_modes,kabru_tile); do \
-	  $(call handoff_sdc,kabru_tile,tile,$$mode) || exit 1; \
+	  $(call handoff_sdc,kabru_tile,tile,$$mode,,kabru_tile) || exit 1; \
 	done
 	@for mode in $(call signoff_modes,kabru_me); do \
-	  $(call handoff_sdc,kabru_me,top,$$mode,$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib) || exit 1; \
+	  $(call handoff_sdc,kabru_me,top,$$mode,$(SRAM_LIB_FILES) $(TILE_VIEWS)/kabru_tile_CORNER.lib,$(HANDOFF_ENGINE)) || exit 1; \
 	done
 	$(MAKE) --no-print-directory handoff-check
 
@@ -294,7 +338,11 @@ handoff-check:
 STA ?= $(shell command -v sta)
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast typical
-top_check = $(call orfs,kabru_me,top) run TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results \
+# The engine's checks read the port ECO's result, which integration takes.
+# ENGINE=kabru_me runs them on the engine's own final database.
+ENGINE ?= kabru_me_ports
+engine_built := $(if $(filter kabru_me_ports,$(ENGINE)),top-ports,top-final)
+top_check = $(call orfs,$(ENGINE),top) run TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results \
   RUN_SCRIPT=$(CURDIR)/checks/$(1).tcl RUN_LOG_NAME_STEM=check_$(1)$(if $(2),_$(2))
 figures = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/design_figures.tcl \
   RUN_LOG_NAME_STEM=check_figures_$(3) FIGURES_CORNER=$(3)
@@ -302,13 +350,13 @@ figures = $(call orfs,$(1),$(2)) run RUN_SCRIPT=$(CURDIR)/checks/design_figures.
 .PHONY: top-flat-timing top-rotator tile-figures top-figures
 .PHONY: tile-scan-flush top-scan-flush top-four-state checks
 
-top-flat-timing: top-final tile-final
+top-flat-timing: $(engine_built) tile-final
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  $(call top_check,flat_timing,$${mode}_$$corner) OPENROAD_EXE=$(STA) \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner || status=1; \
 	done; done; exit $$status
 
-top-rotator: top-final tile-final
+top-rotator: $(engine_built) tile-final
 	$(call top_check,rotator_nets)
 	$(call top_check,rotator) OPENROAD_EXE=$(STA)
 
@@ -316,7 +364,7 @@ top-rotator: top-final tile-final
 # flat session picks the paths and the hierarchical one compares.
 .PHONY: top-view-correlation
 
-top-view-correlation: top-final tile-views
+top-view-correlation: $(engine_built) tile-views
 	@status=0; for corner in slow fast; do \
 	  $(call top_check,view_correlation,flat_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=flat FLAT_CORNER=$$corner && \
 	  $(call top_check,view_correlation,hier_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=hier FLAT_CORNER=$$corner \
@@ -327,18 +375,18 @@ tile-figures: tile-final
 	$(call figures,kabru_tile,tile,slow)
 	$(call figures,kabru_tile,tile,fast)
 
-top-figures: top-final
-	$(call figures,kabru_me,top,slow)
-	$(call figures,kabru_me,top,fast)
+top-figures: $(engine_built)
+	$(call figures,$(ENGINE),top,slow)
+	$(call figures,$(ENGINE),top,fast)
 
 tile-scan-flush: tile-final
 	$(PYTHON) checks/scan_flush.py --top kabru_tile --chains 4 \
 	  --work $(BUILD)/checks/tile_scan_flush $(BUILD)/kabru_tile/results/6_final.v
 
-top-scan-flush: top-final tile-final
+top-scan-flush: $(engine_built) tile-final
 	$(PYTHON) checks/scan_flush.py --top kabru_me --chains 37 \
 	  --model models/fakeram7_64x256.sv --model models/fakeram_256x128.sv --model models/fakeram_256x64.sv \
-	  --work $(BUILD)/checks/top_scan_flush $(BUILD)/kabru_me/results/6_final.v $(BUILD)/kabru_tile/results/6_final.v
+	  --work $(BUILD)/checks/top_scan_flush $(BUILD)/$(ENGINE)/results/6_final.v $(BUILD)/kabru_tile/results/6_final.v
 
 top-four-state:
 	$(PYTHON) checks/four_state.py --work $(BUILD)/checks/top_four_state
@@ -376,14 +424,16 @@ checks:
 # ---------------------------------------------------------------------------
 # FULL SIGN-OFF
 # From a clean checkout: the tile to GDS and its views, the engine against
-# them, then sign-off of both levels and the project checks. Each step is its
-# own make, so that the engine's configuration finds the routed tile's views.
-# The tile's sign-off runs beside the engine's flow on SIDE_CORES threads, and
-# the engine's sign-off beside the checks, three at a time; each sign-off
-# keeps its log in build/signoff. Once built, the levels are not looked at
-# again by these makes, whose thread counts differ from the flow's.
+# them, the port ECO on the engine, then sign-off of the tile, the engine and
+# the ECO, and the project checks. Each step is its own make, so that the
+# engine's configuration finds the routed tile's views. The tile's sign-off
+# runs beside the engine's flow on SIDE_CORES threads, the engine's views
+# beside the ECO, and both engine sign-offs on SIDE_CORES threads each
+# beside the checks, three at a time. Each sign-off keeps its log in
+# build/signoff. Once built, the levels are not looked at again by these
+# makes, whose thread counts differ from the flow's.
 SIDE_CORES ?= 4
-signoff_built := -o tile-final -o tile-views -o top-final -o top-views
+signoff_built := -o tile-final -o tile-views -o top-final -o top-views -o top-ports -o top-ports-views
 .PHONY: top-signoff signoff
 
 top-signoff: top-final
@@ -394,11 +444,18 @@ signoff:
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(MAKE) --no-print-directory $(signoff_built) tile-signoff NUM_CORES=$(SIDE_CORES) \
 	  > $(BUILD)/signoff/kabru_tile.log 2>&1 & tile=$$!; \
-	$(MAKE) --no-print-directory top-views || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory -j2 top-views top-ports-views || status=1; \
+	fi; \
 	wait $$tile || status=1; cat $(BUILD)/signoff/kabru_tile.log; \
 	if [ $$status = 0 ]; then \
-	  $(MAKE) --no-print-directory $(signoff_built) top-signoff > $(BUILD)/signoff/kabru_me.log 2>&1 & top=$$!; \
+	  $(MAKE) --no-print-directory $(signoff_built) top-signoff NUM_CORES=$(SIDE_CORES) \
+	    > $(BUILD)/signoff/kabru_me.log 2>&1 & top=$$!; \
+	  $(MAKE) --no-print-directory $(signoff_built) top-ports-signoff NUM_CORES=$(SIDE_CORES) \
+	    > $(BUILD)/signoff/kabru_me_ports.log 2>&1 & ports=$$!; \
 	  $(MAKE) --no-print-directory $(signoff_built) -k -j3 $(check_targets) || status=1; \
 	  wait $$top || status=1; cat $(BUILD)/signoff/kabru_me.log; \
+	  wait $$ports || status=1; cat $(BUILD)/signoff/kabru_me_ports.log; \
 	fi; \
 	exit $$status
