@@ -266,17 +266,25 @@ top-ports: top-final
 	  mv $(PORTS)/stamps/eco.new $(PORTS)/stamps/eco; \
 	fi
 
+# The ECO's Liberty is written from flat timing, one file for each sign-off
+# mode and corner (flow/top/flat_views.tcl).
+ports_view = $(ports_orfs) run VIEWS_DIR=$(PORTS)/views RUN_SCRIPT=$(CURDIR)/flow/top/flat_views.tcl \
+  RUN_LOG_NAME_STEM=7_flat_views_$(1)_$(2) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+  TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results OPENROAD_EXE=$(STA)
+
 top-ports-views: top-ports
+	rm -rf $(PORTS)/views
 	$(call engine_view,kabru_me_ports,abstract)
-	$(call engine_view,kabru_me_ports,views,slow)
-	$(call engine_view,kabru_me_ports,views,fast)
-	$(call engine_view,kabru_me_ports,views,typical)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call ports_view,$$mode,$$corner) || status=1; \
+	done; done; exit $$status
 
 top-ports-signoff: top-ports
 	signoff run signoff/kabru_me_ports.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me_ports
 
 # HAND-OFF
-# GDS, LEF, Liberty at the three corners, netlist and SPEF of each level, and
+# GDS, LEF, Liberty at the three corners (the engine's for each sign-off mode
+# too), netlist and SPEF of each level, and
 # one SDC for each sign-off mode, in build/handoff. handoff-pack takes results
 # that are already built, from any BUILD folder, and checks what it packed.
 # The flow's own 6_final.sdc stays out: it leaves scan_en free and bounds the
@@ -302,10 +310,7 @@ handoff-pack:
 	  cp $$folder/results/6_final.gds $(HANDOFF)/$$design/$$design.gds && \
 	  cp $$folder/results/6_final.v $(HANDOFF)/$$design/$$design.v && \
 	  cp $$folder/results/6_final.spef $(HANDOFF)/$$design/$$design.spef && \
-	  cp $$folder/views/$$design.lef $(HANDOFF)/$$design/ && \
-	  for corner in slow typical fast; do \
-	    cp $$folder/views/$${design}_$$corner.lib $(HANDOFF)/$$design/ || exit 1; \
-	  done || exit 1; \
+	  cp $$folder/views/$$design.lef $$folder/views/$${design}_*.lib $(HANDOFF)/$$design/ || exit 1; \
 	done
 	@test -n "$(call signoff_modes,kabru_tile)" && test -n "$(call signoff_modes,kabru_me)"
 	@for mode in $(call signoff_modes,kabru_tile); do \
@@ -360,16 +365,37 @@ top-rotator: $(engine_built) tile-final
 	$(call top_check,rotator_nets)
 	$(call top_check,rotator) OPENROAD_EXE=$(STA)
 
-# The tile's views against flat timing, path by path, at both corners. The
-# flat session picks the paths and the hierarchical one compares.
-.PHONY: top-view-correlation
+# The tile's views against flat timing, path by path, in both modes at every
+# corner. The flat session picks the paths and the hierarchical one compares.
+# This check and the next keep their reports in folders of their own, since
+# their flat sessions write copies of the kit's Liberty into the reports
+# folder, and the checks run side by side in make signoff.
+.PHONY: top-view-correlation top-port-views
+
+view_correlation = $(call top_check,view_correlation,$(1)_$(2)_$(3)) OPENROAD_EXE=$(STA) \
+  REPORTS_DIR=$(BUILD)/$(ENGINE)/reports/view_correlation SIGNOFF_CONFIG=$(CURDIR)/signoff/$(ENGINE).toml \
+  TILE_VIEWS_DIR=$(TILE_VIEWS) VIEW_TIMING=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3)
 
 top-view-correlation: $(engine_built) tile-views
-	@status=0; for corner in slow fast; do \
-	  $(call top_check,view_correlation,flat_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=flat FLAT_CORNER=$$corner && \
-	  $(call top_check,view_correlation,hier_$$corner) OPENROAD_EXE=$(STA) VIEW_TIMING=hier FLAT_CORNER=$$corner \
-	    TILE_VIEWS_DIR=$(TILE_VIEWS) || status=1; \
-	done; exit $$status
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call view_correlation,flat,$${mode},$${corner}) && \
+	  $(call view_correlation,hier,$${mode},$${corner}) || status=1; \
+	done; done; exit $$status
+
+# The engine's Liberty against flat timing at every port, in both modes at
+# every corner. The flat session writes its figures and the port constraints,
+# and the view session times the Liberty in a host netlist under the same
+# constraints.
+engine_views := $(if $(filter kabru_me_ports,$(ENGINE)),top-ports-views,top-views)
+port_views = $(call top_check,port_views,$(1)_$(2)_$(3)) OPENROAD_EXE=$(STA) \
+  REPORTS_DIR=$(BUILD)/$(ENGINE)/reports/port_views PORT_VIEWS_DIR=$(BUILD)/$(ENGINE)/views \
+  SIGNOFF_CONFIG=$(CURDIR)/signoff/$(ENGINE).toml PORT_TIMING=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3)
+
+top-port-views: $(engine_built) tile-views $(engine_views)
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call port_views,flat,$${mode},$${corner}) && \
+	  $(call port_views,view,$${mode},$${corner}) || status=1; \
+	done; done; exit $$status
 
 tile-figures: tile-final
 	$(call figures,kabru_tile,tile,slow)
@@ -414,7 +440,7 @@ top-cell-census: top-final
 
 # Every project check, each run to its end so that one failure hides no other.
 check_targets := top-four-state tile-figures tile-scan-flush top-figures top-cell-census \
-  top-flat-timing top-view-correlation top-rotator top-scan-flush
+  top-flat-timing top-view-correlation top-port-views top-rotator top-scan-flush
 
 checks:
 	@status=0; for check in $(check_targets); do \

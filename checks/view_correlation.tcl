@@ -1,22 +1,41 @@
 proc fail {message} {
-  puts "view_correlation $::env(VIEW_TIMING) $::env(FLAT_CORNER): FAIL $message"
+  set run [lmap name {VIEW_TIMING FLAT_MODE FLAT_CORNER} {expr {[info exists ::env($name)] ? $::env($name) : "?"}}]
+  puts "view_correlation [join $run]: FAIL $message"
   exit 1
 }
 
 if {[catch {
 
 set timing $::env(VIEW_TIMING)
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set ::env(FLAT_MODE) func
 set limit 5.0
 set path_count 20
-set table $::env(REPORTS_DIR)/view_correlation_$corner.tsv
+set table $::env(REPORTS_DIR)/view_correlation_${mode}_$corner.tsv
+
+# MODE
+# Both sides take the mode's variables from the sign-off configuration.
+set config $::env(SIGNOFF_CONFIG)
+set reader [file join [file dirname [info script]] signoff_settings.py]
+if {[catch {exec python3 $reader $config $mode} settings]} {
+  fail "settings of $mode from $config: $settings"
+}
+set mode_lines [lsearch -all -inline -regexp [split $settings "\n"] {^mode }]
+if {[llength $mode_lines] != 1 || [llength [lindex $mode_lines 0]] != 6} {
+  fail "unparsed settings of $mode from $reader: $settings"
+}
+set variables [lindex $mode_lines 0 5]
 
 # DESIGN
 # Flat timing reads both netlists as the flat check does. Hierarchical timing
 # reads the top's netlist and the same SPEF, with each tile copy as the view.
 if {$timing eq "flat"} {
   source [file join [file dirname [info script]] flat_design.tcl]
+  foreach {name value} $variables {
+    if {![info exists ::env($name)] || $::env($name) ne $value} {
+      fail "mode $mode sets $name to $value in $config, the flat design [expr {[info exists ::env($name)] ? $::env($name) : {nothing}}]"
+    }
+  }
 } elseif {$timing eq "hier"} {
   set libraries $::env([dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES} $corner])
   set srams [lsearch -all -inline -not -glob $::env(ADDITIONAL_LIBS) *kabru_tile*]
@@ -27,13 +46,33 @@ if {$timing eq "flat"} {
     }
   }
   suppress_msg 1212
-  foreach lib [concat $libraries $srams [list $view]] {
+
+  # The flat session wrote copies of the libraries that hold clock gates, with
+  # the gates' conditional fall arc taken out (flat_design.tcl). They are read
+  # here too, because a gate whose SE is held at 1 in shift passes no rising
+  # edge otherwise, and the registers behind it lose their paths.
+  set copies $::env(REPORTS_DIR)/liberty
+  set mended 0
+  foreach lib $libraries {
+    set copy $copies/[regsub {\.gz$} [file tail $lib] {}]
+    if {[file exists $copy] && [file mtime $copy] >= [file mtime $lib] && [file mtime $copy] <= [file mtime $table]} {
+      set lib $copy
+      incr mended
+    }
+    read_liberty $lib
+  }
+  if {!$mended} {
+    fail "no library with mended clock gates from the flat session in $copies"
+  }
+  foreach lib [concat $srams [list $view]] {
     read_liberty $lib
   }
   read_verilog $::env(RESULTS_DIR)/6_final.v
   link_design -no_black_boxes $::env(DESIGN_NAME)
   read_spef $::env(RESULTS_DIR)/6_final.spef
-  set ::env(SIGNOFF_SCAN) 0
+  foreach {name value} $variables {
+    set ::env($name) $value
+  }
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 } else {
@@ -194,7 +233,7 @@ if {$timing eq "flat"} {
     }
   }
   close $stream
-  puts "view_correlation flat $corner: PASS [exec wc -l < $table] paths in $table"
+  puts "view_correlation flat $mode $corner: PASS [exec wc -l < $table] paths in $table"
   exit 0
 }
 
@@ -267,7 +306,7 @@ set summary [format "largest difference %+.1f ps (%s), [llength $rows] paths" $w
 if {abs($worst) > $limit} {
   fail "$summary, over $limit ps"
 }
-puts "view_correlation hier $corner: PASS $summary"
+puts "view_correlation hier $mode $corner: PASS $summary"
 
 } message]} {
   fail "script error: $message"

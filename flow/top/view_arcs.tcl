@@ -3,7 +3,10 @@
 # clock's pin. Checks are taken with the derates on, against input and clock
 # slew, and clock-to-output early and late with derates of 1, against clock
 # slew and load.
-set view_file $::env(VIEWS_DIR)/${design}_$corner.lib
+if {![info exists view_name]} {
+  set view_name ${design}_$corner
+}
+set view_file $::env(VIEWS_DIR)/$view_name.lib
 set data_inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
 
@@ -27,7 +30,7 @@ set clock_ports [get_ports [dict values $clock_pins]]
 # PORT CLOCKS
 # A port belongs to the clock of its delays in the SDC, which write_sdc lists
 # one port to a line.
-set delays_file $::env(OBJECTS_DIR)/${design}_${corner}_port_delays.sdc
+set delays_file $::env(OBJECTS_DIR)/${view_name}_port_delays.sdc
 write_sdc -no_timestamp $delays_file
 set stream [open $delays_file]
 set delay_lines [split [read $stream] "\n"]
@@ -111,9 +114,16 @@ proc port_value {port property} {
 # CHECKS
 # An input with nothing else on its net reads a slack of 0 until the timing
 # is next updated, and has no arc to give, so it is not read.
-set db_block [ord::get_db_block]
+# A view written in sta from the netlists has no database, and asks the
+# timer instead.
+proc port_loads {port} {
+  if {[llength [info commands ord::get_db_block]]} {
+    return [llength [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getITerms]]
+  }
+  return [llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]
+}
 set connected_inputs [lmap port $data_inputs {
-  if {![llength [[[$db_block findBTerm [get_full_name $port]] getNet] getITerms]]} {
+  if {![port_loads $port]} {
     continue
   }
   set port
@@ -148,7 +158,9 @@ set delays {}
 set transitions {}
 foreach load $loads {
   set_load $load $outputs
-  if {[info exists parasitics]} {
+  if {[llength [info procs read_parasitics]]} {
+    read_parasitics
+  } elseif {[info exists parasitics]} {
     read_spef $parasitics
   }
   foreach clock_slew $clock_slews {

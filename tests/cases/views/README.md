@@ -13,3 +13,15 @@ capacitance"):
 
 The clock is ideal and the port's slew zero, so the delays are the table's
 corner values, not the tile's timing at the engine.
+
+# Port check bad views
+
+`port_views_bad.py` runs the view side of the port check (`checks/port_views.tcl`) on copies of the engine's Liberty with one defect each. Each copy is compared with the flat figures and constraints of an earlier run of the check, one mode and corner, and the check must refuse it with the line named in the script. The copies and the logs go into the scratch folder given with `--work`.
+
+    python3 tests/cases/views/port_views_bad.py --reports build/kabru_me/reports --views build/kabru_me/views --work /tmp/port_views_bad
+
+| case | defect | refused by |
+| --- | --- | --- |
+| `arcs_dropped` | the timing groups of `req_ready` removed | a quantity that only flat timing has |
+| `pin_renamed` | `vec_ready` renamed | a port of the netlist that is no pin of the view |
+| `output_slower` | 100 ps added to every clock-to-output value of `vec_valid` | the difference, listed among the largest |
