@@ -18,6 +18,25 @@ kabru_me,setup_slack_ns,0.020455
 kabru_me,synth_cells,29485
 kabru_me,timed_endpoints,31838
 kabru_me,wire_length_um,1.31712e+06
+kabru_me_ports,bench_block_cycles,64
+kabru_me_ports,bench_bracket_end_ns,5048
+kabru_me_ports,bench_bracket_start_ns,328
+kabru_me_ports,bench_cycles,4720
+kabru_me_ports,bench_vector_latency,78
+kabru_me_ports,bench_vector_latency_spread,0
+kabru_me_ports,cell_area_um2,5778.04
+kabru_me_ports,core_area_um2,158510
+kabru_me_ports,die_area_um2,160380
+kabru_me_ports,excepted_endpoints,1126
+kabru_me_ports,exceptions,7
+kabru_me_ports,hold_slack_ns,0.000367
+kabru_me_ports,max_delays_ns,11
+kabru_me_ports,period_ns,1
+kabru_me_ports,power_mw,198.146
+kabru_me_ports,setup_slack_ns,0.020455
+kabru_me_ports,synth_cells,29485
+kabru_me_ports,timed_endpoints,31838
+kabru_me_ports,wire_length_um,1.31728e+06
 kabru_tile,bench_block_cycles,64
 kabru_tile,bench_bracket_end_ns,5048
 kabru_tile,bench_bracket_start_ns,328
