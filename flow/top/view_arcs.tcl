@@ -50,6 +50,18 @@ foreach line $delay_lines {
   }
 }
 
+# A port that the mode holds by case analysis has no arc in that mode's view.
+set constants {}
+foreach line $delay_lines {
+  if {[regexp {^set_case_analysis (\S+) \[get_ports \{?([^\}\]]+)\}?\]$} $line -> value names]} {
+    foreach name $names {
+      dict set constants $name $value
+    }
+  } elseif {[regexp {^set_case_analysis } $line]} {
+    error "unparsed line in $delays_file: $line"
+  }
+}
+
 set port_clock {}
 set inputs_of {}
 set outputs_of {}
@@ -123,7 +135,7 @@ proc port_loads {port} {
   return [llength [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]]
 }
 set connected_inputs [lmap port $data_inputs {
-  if {![port_loads $port]} {
+  if {![port_loads $port] || [dict exists $constants [get_full_name $port]]} {
     continue
   }
   set port
@@ -283,6 +295,8 @@ foreach line [split $original "\n"] {
       regexp {related_pin : "([^"]*)";} $text -> related
       if {$type ni {rising_edge setup_rising hold_rising}} {
         lappend result {*}$block
+      } elseif {[dict exists $constants $pin]} {
+        dict lappend dropped $pin "$type held at [dict get $constants $pin]"
       } elseif {$related ne $clock_pin} {
         dict lappend dropped $pin "$type $related"
       } else {
