@@ -427,7 +427,7 @@ suppress_msg 1212
 foreach lib [concat $libraries [list $view]] {
   read_liberty $lib
 }
-set cell [get_lib_cells -quiet ${design}_$corner/$design]
+set cell [get_lib_cells -quiet [file rootname [file tail $view]]/$design]
 if {$cell eq ""} {
   fail "no cell $design in $view"
 }
