@@ -278,6 +278,7 @@ top-ports-views: top-ports
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  $(call ports_view,$$mode,$$corner) || status=1; \
 	done; done; exit $$status
+	tclsh flow/top/supply_pins.tcl $(PORTS)/views/kabru_me.lef $(PORTS)/views/kabru_me_*_*.lib
 
 top-ports-signoff: top-ports
 	signoff run signoff/kabru_me_ports.toml $(SIGNOFF_ARGS) -j $(NUM_CORES) --out $(BUILD)/signoff/kabru_me_ports

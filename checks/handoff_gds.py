@@ -11,6 +11,8 @@ import klayout.db as db
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CORNERS = ("slow", "typical", "fast")
+# The engine's views differ by mode at rst_n (the reset synchronisers' scan bypass).
+LIBERTY_BY_MODE = {"kabru_me"}
 TOLERANCE = 0.0005  # um, two GDS database units
 
 
@@ -149,8 +151,6 @@ def check(design, folder, layers, report):
         "netlist": folder / f"{design}.v",
         "spef": folder / f"{design}.spef",
     }
-    for corner in CORNERS:
-        paths[f"liberty {corner}"] = folder / f"{design}_{corner}.lib"
     try:
         mode_vars = modes(design)
     except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
@@ -159,10 +159,22 @@ def check(design, folder, layers, report):
     for mode in mode_vars:
         paths[f"sdc {mode}"] = folder / f"{design}_{mode}.sdc"
 
+    # A design whose pack holds a Liberty for one of its modes must hold one
+    # for every mode and corner, and none by corner alone, which integration
+    # could take for any mode.
+    by_mode = {f"liberty {mode} {corner}": folder / f"{design}_{mode}_{corner}.lib" for mode in mode_vars for corner in CORNERS}
+    by_corner = {f"liberty {corner}": folder / f"{design}_{corner}.lib" for corner in CORNERS}
+    liberty_by_mode = design in LIBERTY_BY_MODE or any(path.exists() for path in by_mode.values())
+    paths.update(by_mode if liberty_by_mode else by_corner)
+
     # FILES
     missing = {key for key, path in paths.items() if not path.is_file() or path.stat().st_size == 0}
     report(not missing, f"{design} files: {len(paths)} present" if not missing
            else f"{design} files missing or empty: {', '.join(str(paths[key]) for key in sorted(missing))}")
+    if liberty_by_mode:
+        stale = sorted(path.name for path in by_corner.values() if path.exists() or path.is_symlink())
+        report(not stale, f"{design} Liberty: by mode ({', '.join(mode_vars)}) and corner, none by corner alone" if not stale
+               else f"{design} Liberty: files by corner alone beside those by mode: {', '.join(stale)}")
     if "lef" in missing:
         return
 

@@ -60,21 +60,31 @@ def drop_spef(folder):
 
 
 def cut_liberty(folder):
-    liberty = folder / "kabru_me" / "kabru_me_typical.lib"
+    liberty = folder / "kabru_me" / "kabru_me_shift_typical.lib"
     text = liberty.read_text()
     liberty.unlink()
     liberty.write_text(text[: len(text) // 2])
 
 
+def drop_mode_liberty(folder):
+    (folder / "kabru_me" / "kabru_me_shift_fast.lib").unlink()
+
+
+def leave_corner_liberty(folder):
+    (folder / "kabru_me" / "kabru_me_slow.lib").symlink_to((folder / "kabru_me" / "kabru_me_func_slow.lib").resolve())
+
+
 # Each case: its defect and a line that the check must print about it.
 CASES = {
-    "lef_pin_renamed": (rename_pin, r"handoff_read: FAIL kabru_me at SS: 1 LEF pins not in kabru_me_slow"),
+    "lef_pin_renamed": (rename_pin, r"handoff_read: FAIL kabru_me: \d+ LEF pins not in kabru_me_func_slow\.lib: .*\bvec_ready_n\b"),
     "lef_pin_moved": (move_pin, r"handoff_gds: FAIL kabru_me GDS: 1 of \d+ pins have no label inside their LEF shape: \['clk'\]"),
     "lef_size": (resize_outline, r"handoff_gds: FAIL kabru_me GDS: bounding box 600.000 x 267.300 um .* LEF SIZE 600 BY 266.4"),
     "gds_top_cell": (rename_top_cell, r"handoff_gds: FAIL kabru_me GDS: top cell kabru_me_old"),
     "sdc_mode": (turn_mode, r"handoff_gds: FAIL kabru_me SDC func: scan_en not held at 0"),
     "spef_missing": (drop_spef, r"handoff_gds: FAIL kabru_tile files missing or empty: .*kabru_tile.spef"),
-    "liberty_cut": (cut_liberty, r"handoff_read: FAIL .*kabru_me_typical.lib does not read"),
+    "liberty_cut": (cut_liberty, r"handoff_read: FAIL .*kabru_me_shift_typical\.lib does not read"),
+    "liberty_mode_missing": (drop_mode_liberty, r"handoff_gds: FAIL kabru_me files missing or empty: .*kabru_me_shift_fast\.lib"),
+    "liberty_by_corner": (leave_corner_liberty, r"handoff_gds: FAIL kabru_me Liberty: files by corner alone beside those by mode: kabru_me_slow\.lib"),
 }
 
 
