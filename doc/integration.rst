@@ -2,10 +2,10 @@ Integration notes
 =================
 
 Kabru-ME is delivered as one hard macro, ``kabru_me``, with its GDS, LEF
-abstract, Liberty views at the SS, TT and FF corners, netlist, SPEF and one
-SDC for each sign-off mode. It sits between the fetch engine, which reads
-frames from memory, and the warp and merge partitions, which take its
-vectors. These notes state what the chip must do for the macro to behave as
+abstract, Liberty views for each sign-off mode at the SS, TT and FF
+corners, netlist, SPEF and one SDC for each sign-off mode. It sits between
+the fetch engine, which reads frames from memory, and the warp and merge
+partitions, which take its vectors. These notes state what the chip must do for the macro to behave as
 the specification says.
 
 The figures below are those of the seventh pass, taken from its final
@@ -357,9 +357,14 @@ below.
        SRAMs have no layout and stay empty cells.
    * - ``kabru_me.lef``
      - abstract
-   * - ``kabru_me_slow.lib``, ``kabru_me_typical.lib``, ``kabru_me_fast.lib``
-     - timing model at SS, TT and FF, with the tile's view of the same corner
-       and the SRAMs' typical view inside
+   * - ``kabru_me_func_slow.lib``, ``kabru_me_func_typical.lib``,
+       ``kabru_me_func_fast.lib``, ``kabru_me_shift_slow.lib``,
+       ``kabru_me_shift_typical.lib``, ``kabru_me_shift_fast.lib``
+     - timing model of each sign-off mode at SS, TT and FF, taken from flat
+       timing of the engine's and the tile's netlists with their SPEF and
+       the SRAMs' typical view. A view for one mode must not be used in the
+       other, because in shift the reset synchronisers' scan bypass carries
+       ``rst_n`` and ``ring_rst_n`` straight to the registers' resets.
    * - ``kabru_me.v``
      - netlist
    * - ``kabru_me.spef``
@@ -395,66 +400,79 @@ of the port's budget in the SDC. The ``ring_*`` ports, ``scan_in[36]`` and
 - The 140 bits of ``win_tdata`` that the engine leaves unconnected have no
   arc.
 
-We compared the sixth pass's views at SS and FF with flat timing of the
-engine's final database and SPEF, port by port. Both sides had the same
-constraints: both clocks propagated, every data port at zero delay against
-its own clock, derates of 0.95 and 1.05 (the SRAMs' 0.9 and 1.1 inside the
-engine), no uncertainty, and the crossings between the clocks cut. The view
-was linked in a netlist that wires each of its pins to a port. The ports
-were timed once between the tables' points (150 ps on every data input,
-60 ps on both clock pins and 30 fF on every output) and once as sign-off
-drives them (a BUFx4_ASAP7_75t_L in front of every input, the clocks too,
-and 5 fF on every output). The table gives the largest difference over the
-468 inputs and 178 outputs that have arcs, in ps, view less flat.
+Each port of the engine drives, or is driven by, a buffer at its pin where
+its net inside the engine would otherwise hold a long wire. A Liberty view
+cuts every path at the pin: the chip's driver sees the pin's capacitance,
+and the view's arc starts from the slew at the pin. Behind a pin that drives
+a long wire neither holds, since the driver and the wire load each other.
+On the tenth pass that put 17 ``scan_in`` bits and ``scan_mode`` (up to
+31.7 fF of wire) up to 23.6 ps off flat timing, pessimistic for setup and
+optimistic for hold. The port ECO (runs/top_ports.rst) gives a port a
+buffer at its pin when its net holds more than 0.75 fF of wire, or reaches
+more than one pin. The limit bounds what the chip's BUFx4_ASAP7_75t_L can
+lose on the wire's capacitance, 1.32 ps per fF at SS (its table between
+11.5 and 23 fF at 20 ps of input slew), to 1 ps, a fifth of the check's
+5 ps. Outputs are held to the same rule, so that the buffer, and not the
+long wire, meets the chip's load. 127 ports qualify, and each pin then
+carries the buffer's input or output and a stub of a few um.
+
+The views are written from flat timing, the engine's and the tile's
+netlists with their SPEF, one session for each mode and corner
+(``flow/top/flat_views.tcl``), for two reasons that the check below found
+on the tenth pass. The tile's own view gives its outputs the transition of
+their whole load, its own net included, so an engine view built on it read
+the tiles' scan chains up to 20.9 ps early. A view for both modes carried
+the reset synchronisers' scan-mode bypass into func mode, 575 ps of setup on
+``rst_n`` where func mode has 31 ps.
+
+``make top-port-views`` (``checks/port_views.tcl``) compares each mode's
+view with flat timing at every port, in that mode at SS, TT and FF. Both
+sides have both clocks propagated, every data port at zero delay against its
+own clock, derates of 0.95 and 1.05 (the SRAMs' 0.9 and 1.1 inside the
+engine), no uncertainty and the crossings between the clocks cut, and each
+port has the driver and load of the specification's limits (a
+BUFx4_ASAP7_75t_L in front of every input, the clocks too, and 5 fF on
+every output). The view side links the Liberty in a netlist that wires each
+of its pins to a port. A port passes when its setup and hold slack, or its
+late and early clock-to-output, rise and fall, agree within 5 ps. Ports
+without an arc by design are left out by query: the 140 unconnected
+``win_tdata`` bits, the 41 outputs that are constant, and ``scan_en`` and
+``scan_mode`` where the mode holds them.
+
+The port ECO's views pass in every mode and corner, and the tenth pass's own
+views, written for both modes from the engine's database with the tile's
+view inside, fail in all of them (runs/excerpts/top_ports_view_check.txt).
+The table gives the largest difference, view less flat, over the 644 ports
+compared.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - quantity
-     - between table points
-     - sign-off drivers and loads
-   * - SS
-     - input setup slack
-     - +2.0
-     - +3.3
-   * - SS
-     - input hold slack
-     - -1.8
-     - +4.4
-   * - SS
-     - late clock-to-output
-     - -1.0
-     - +1.1
-   * - SS
-     - early clock-to-output
-     - -0.9
-     - +3.3
-   * - FF
-     - input setup slack
-     - +1.0
-     - -2.4
-   * - FF
-     - input hold slack
-     - -0.9
-     - +3.1
-   * - FF
-     - late clock-to-output
-     - -1.0
-     - +1.0
-   * - FF
-     - early clock-to-output
-     - -0.8
-     - +1.7
+   * - mode, corner
+     - tenth pass's views
+     - port ECO's views
+   * - func SS
+     - -846.3 ps (``rst_n`` setup), 40 ports over 5 ps
+     - +1.8 ps (``rst_n`` hold)
+   * - func TT
+     - -676.1 ps (``rst_n`` setup), 37 ports
+     - +1.2 ps
+   * - func FF
+     - -584.7 ps (``rst_n`` setup), 36 ports
+     - +0.9 ps
+   * - shift SS
+     - -23.6 ps (``scan_in[33]`` setup), 38 ports
+     - +1.8 ps
+   * - shift TT
+     - -20.9 ps (``scan_out[8]`` late), 35 ports
+     - +1.2 ps
+   * - shift FF
+     - -20.2 ps (``scan_out[8]`` late), 34 ports
+     - +0.9 ps
 
-The last column leaves out the 19 inputs whose net inside the engine holds
-more than 10 fF, 17 bits of ``scan_in``, ``scan_mode`` and ``rst_n`` (up to
-34.5 fF). A Liberty pin states such a net as one capacitance, so the driver
-in front of it sees the whole net, where flat timing lets the net's
-resistance hide part of it. Behind the buffer, their setup slack in the view
-is up to 25.7 ps smaller at SS and 12.1 ps at FF (``scan_in[29]``), and their
-hold slack larger by 24.9 ps and 11.7 ps. Between the tables' points they
-agree as closely as the other inputs.
+The ECO's views and the check's flat side read the same flat design, so the
+agreement measures what the Liberty format keeps of it: its tables, the
+pins' capacitance and the chip's drivers and loads.
 
 Each SDC is the engine's committed SDC read with the mode's variables from
 the sign-off configuration (``SIGNOFF_SCAN`` 0 in func, 1 in shift) in an
@@ -487,19 +505,20 @@ commands are these:
 
 .. code-block:: tcl
 
-   define_corners SS TT FF
+   define_corners func_SS func_TT func_FF shift_SS shift_TT shift_FF
    foreach lib $kit_ss_libraries {
-     read_liberty -corner SS $lib
+     read_liberty -corner func_SS $lib
    }
-   read_liberty -corner SS kabru_me/kabru_me_slow.lib
-   # TT with kabru_me_typical.lib and FF with kabru_me_fast.lib alike
+   read_liberty -corner func_SS kabru_me/kabru_me_func_slow.lib
+   # each other scene alike, with its corner's kit files and its mode's
+   # kabru_me_<mode>_<corner>.lib
    read_lef asap7_tech_1x_201209.lef
    read_lef asap7sc7p5t_28_L_1x_220121a.lef
    read_lef kabru_me/kabru_me.lef
    read_verilog kabru_me_host.v
    link_design kabru_me_host
    read_sdc kabru_me_host.sdc
-   report_checks -through [get_pins u_engine/vec_valid] -scenes SS -format full_clock_expanded
+   report_checks -through [get_pins u_engine/vec_valid] -scenes func_SS -format full_clock_expanded
 
 and the GDS is read like this:
 
@@ -532,17 +551,20 @@ Estimated or unchecked
   (92.5 mW of the 198.3 mW, the macros' 173.4 mW less the tiles' 80.9 mW)
   and the IR drop, which takes 2 mW per window bank and 1 mW per other SRAM,
   are therefore estimates.
-- Hold into the 19 inputs with long nets inside the engine is optimistic in
-  its Liberty, by the margins given under Views for a BUFx4_ASAP7_75t_L in
-  front. Other drivers have not been tried. The chip should keep that
-  margin on hold into those pins.
+- The views are compared with flat timing for the driver and load of the
+  specification's limits, a BUFx4_ASAP7_75t_L and 5 fF. Other drivers and
+  loads have not been tried.
 - The chip cannot time the paths between the clocks at the engine's pins
   through the Liberty, which has no arc for them. The engine's SDC bounds
   them by one ``clk`` period.
-- The engine's Liberty is written with the flow's constraints, in which
-  ``scan_en`` and ``scan_mode`` are free, so it holds arcs for both. The chip
-  holds them low in functional mode, as the func SDC does.
-- The engine's views were compared with flat timing at SS and FF on the
-  sixth pass, and not at TT. The tile's views were compared too, within
-  4.9 ps at SS and 3.0 ps at FF on the sixth pass.
+- Each of the engine's views holds its mode's case analysis, so neither has
+  an arc on ``scan_en`` or ``scan_mode``. The chip holds them at the mode's
+  values, as the mode's SDC does.
+- The tile's views were compared with flat timing on the 20 worst paths of
+  each group in both modes at SS, TT and FF, within 2.4 ps on the tenth
+  pass. No scan path through a tile is among them, and the tile's view
+  gives its outputs the transition of their whole load, so the engine's
+  sign-off, which times the tiles by their views, reads the tiles' scan
+  outputs up to 20 ps early. The engine's views do not carry it, since they
+  are written from flat timing, and flat timing passes.
 - The kit has no antenna rules, so antennas are not checked.

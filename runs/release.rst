@@ -144,3 +144,53 @@ Not checked
   those of ``flow/common/views.tcl`` alone, as the Makefile of the run's
   first commits named it. ``make handoff`` replaced them (above). No
   sign-off check reads the engine's own views.
+
+
+Release 1.1
+===========
+
+Release 1.1 is the tenth pass with the port ECO on its engine
+(runs/top_ports.rst). The tenth pass's RTL, flow scripts and configurations
+are unchanged, and ``make`` builds its databases as before. The ECO is a
+scripted stage on the engine's final database, ``make top-ports``, with its
+own sign-off configuration, ``signoff/kabru_me_ports.toml``.
+
+Runs
+----
+
+The runs below were made in a clone that holds the tenth pass's build,
+moved forward to each commit named, and not from a fresh clone. The
+stamps of every tile and engine stage matched at each commit, so no stage
+of the tenth pass ran again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+     - excerpt
+   * - ``make top-ports-signoff SIGNOFF_ARGS=--record``
+     - cb5f08c
+     - SIGNOFF PASS, 30 passed with the goals, record written
+     - runs/excerpts/top_ports_signoff.txt
+   * - ``signoff run signoff/kabru_me_ports.toml --release``
+     - 2dfa574
+     - SIGNOFF PASS, 31 passed
+     - runs/excerpts/top_ports_release.txt
+   * - the engine's checks on the ECO: flat timing, rotator, figures, scan flush
+     - cb5f08c
+     - all pass
+     - runs/excerpts/top_ports_checks.txt
+
+::
+
+   SIGNOFF PASS kabru_me_ports: 31 passed; not applicable: antenna, rebuilt, faults
+
+Not done
+--------
+
+- The one ``make signoff`` from a fresh clone with an empty build folder,
+  which builds the tenth pass, the ECO and its views in one chain and signs
+  off all three configurations, has not been run.
+

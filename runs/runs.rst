@@ -487,3 +487,21 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,762
+   * - top_ports, round 1
+     - kabru_me
+     - port ECO on the tenth pass's final database: 127 port buffers and 3 slew buffers, 257 nets routed again; one pin over the slew limit after extraction
+     - +20.5
+     - 0
+     - +0.4
+     - 0
+     - 0 router violations
+     - 
+   * - top_ports, round 2
+     - kabru_me
+     - one buffer halfway along the net over the slew limit, 2 nets routed again, then the flow's final stage and GDS; sign-off record run (runs/excerpts/top_ports_signoff.txt)
+     - +20.5 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,778

@@ -39,13 +39,44 @@ clock up to 2.9 ps late at the engine (runs/tile_views.rst, "Clock pin").
 The view check, which the ninth pass failed by 0.003 ps, now agrees within
 2.4 ps. Hold at FF passes by only +0.4 ps (see "Open items").
 
+Release 1.1 adds a port ECO on the tenth pass's signed-off engine
+(runs/top_ports.rst). Every port whose net inside the engine holds more than
+0.75 fF of wire, or reaches more than one pin, now drives one buffer at its
+pin (127 ports), so that the engine's Liberty states each port as the chip's
+driver sees it, and the engine's views are written from flat timing, one for
+each sign-off mode. `make top-ports` builds it from the engine's final
+database into `build/kabru_me_ports`, and `signoff/kabru_me_ports.toml`
+signs it off with the same limits, frozen against that database:
+
+- `kabru_me_ports`: SIGNOFF PASS, 30 checks with its goals (131 cells
+  added, 259 nets routed again; ports, pins, outline, clock tree, logic and
+  placement unchanged), in a clone at commit cb5f08c with the tenth pass's
+  build (runs/excerpts/top_ports_signoff.txt). Its record is committed in
+  runs/signoff.csv.
+- Flat timing in both modes at every corner, the rotator, the figures, the
+  scan flush and the tile views against flat timing (both modes, SS, TT and
+  FF) pass on it (runs/excerpts/top_ports_checks.txt,
+  runs/excerpts/top_ports_tile_views.txt).
+
+- The port view check passes on the ECO's views, within 1.8 ps at every
+  port in both modes at SS, TT and FF, and fails on the tenth pass's own
+  views, its bad input (runs/excerpts/top_ports_view_check.txt).
+- The release bars pass on the ECO against that record, 31 checks
+  (runs/excerpts/top_ports_release.txt).
+
+**Integration takes the ECO's engine**, `build/kabru_me_ports`, which
+`make handoff` packs. Release 1.1 is not complete: the one `make signoff`
+from a fresh clone that builds the ECO in its chain has not been run (see
+"Open items").
+
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
 from a report, a review or a failing test, and coverage runs in CI.
 
 Figures are from the tenth pass (the flow of commit cfc689c, built by
-`make signoff`; runs/top_closure.rst, "Tenth pass").
+`make signoff`; runs/top_closure.rst, "Tenth pass"), and the port ECO's rows
+from its runs on that build at the commits they name (runs/top_ports.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -73,10 +104,13 @@ Figures are from the tenth pass (the flow of commit cfc689c, built by
 | top clock insertion (clk, SS) | balanced | 405.5 to 654.6 ps | same script |
 | SLVT share | at most 25% per level | tile 0.13% (35 of 27,129 cells); top 0.81% (334 of 41,365) | same script |
 | flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +20.1 ps at SS, hold +0.4 ps at FF | checks/flat_timing.tcl on the tenth pass |
-| tile views against flat timing | within 5 ps | 2.4 ps at SS, 0.9 ps at FF, 80 paths each | checks/view_correlation.tcl on the tenth pass |
+| tile views against flat timing | within 5 ps | 2.4 ps at SS, 1.5 ps at TT, 0.9 ps at FF, in both modes, 80 paths each | checks/view_correlation.tcl on the tenth pass |
 | rotator | reported | worst setup +46.8 ps (flat, into u_tile_7), longest bank-to-tile net 301.61 um | checks/rotator.tcl on the tenth pass |
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the tenth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py on the tenth pass |
+| port ECO: cells added, nets routed again | the selected ports and their repair | 131 (127 port buffers, 4 slew buffers), 259 | port ECO record run (commit cb5f08c), sign-off goals |
+| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release bars pass (31 checks) | port ECO record run; release run at 2dfa574 |
+| engine views against flat timing at every port | within 5 ps, both modes, SS, TT and FF | port ECO's views: within 1.8 ps; tenth pass's own views: up to 846 ps (the check's bad input) | checks/port_views.tcl at 29c5e4e |
 
 ## Earlier signed-off builds
 
@@ -132,13 +166,16 @@ Verilator, Icarus Verilog and Python 3.
 | `make top-synth`, `make top-place`, `make top-final` | the top's flow up to that stage |
 | `make top-vt` | the flavour swap on the routed top, after the extraction that names its nets apart from its cells |
 | `make top-eco` | the routed ECO on the swapped top, in two rounds: hold, slew and capacitance repaired on extracted wires, only the changed nets routed again; the second round's result is the routed database for the final stage |
+| `make top-ports` | the port ECO on the engine's final database, in two rounds, then the flow's final stage, into `build/kabru_me_ports` |
+| `make top-ports-views` | the port ECO's abstract and its Liberty for each sign-off mode and corner, from flat timing |
+| `make top-ports-signoff` | `signoff` on the port ECO (`signoff/kabru_me_ports.toml`) |
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
-| `make checks` | the project's own checks (flat timing, the tile views against flat timing, rotator, figures, cell census, scan flush, four-state) |
+| `make checks` | the project's own checks (flat timing, the tile views against flat timing, the engine's views against flat timing at every port, rotator, figures, cell census, scan flush, four-state); the engine's checks read the port ECO's result, or the engine's own with `ENGINE=kabru_me` |
 | `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
-| `make signoff` | both levels from a clean checkout to GDS, their views, `signoff` at both levels and the checks; the tile's sign-off runs beside the engine's flow on `SIDE_CORES` threads (4) and the checks three at a time beside the engine's sign-off, whose logs are in `build/signoff`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, the port ECO, their views, `signoff` on the tile, the engine and the ECO, and the checks; the tile's sign-off runs beside the engine's flow on `SIDE_CORES` threads (4), and both engine sign-offs on `SIDE_CORES` threads each beside the checks, three at a time, with their logs in `build/signoff`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `signoff run signoff/kabru_me.toml --release` | the release bars, against the committed record (the tile first, since the top reads its report) |
-| `make handoff` | the views of both levels, then `make handoff-pack` |
-| `make handoff-pack` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and one SDC per sign-off mode of both levels in `build/handoff`, then `make handoff-check` |
+| `make handoff` | the views of the tile and the port ECO, then `make handoff-pack` |
+| `make handoff-pack` | GDS, LEF, Liberty at SS, TT and FF (the engine's for each sign-off mode), netlist, SPEF and one SDC per sign-off mode of the tile and the port ECO's engine in `build/handoff`, then `make handoff-check` |
 | `make handoff-check` | the views read as integration reads them, in OpenROAD and KLayout (doc/integration.rst) |
 | `make top-cell-census` | the top's cells by kind at placement, after the tree and at the end |
 | `signoff run signoff/kabru_me.toml --only lock,design,bench` | the bench on the RTL |
@@ -154,6 +191,12 @@ run beside it, against its aim of 20 minutes.
 
 What is not met stands in `signoff/pending`, one row each with its figure.
 The file is empty for the release run. Besides it:
+
+- Release 1.1 has not been built by one `make signoff` from a fresh clone.
+  The port ECO, its views, its sign-off, its release bars and the checks on
+  it ran in a clone that holds the tenth pass's build, with the ECO's first
+  round by an earlier form of its script (runs/top_ports.rst, "What was
+  run"). Such a run, of about six hours, is the next step.
 
 - Top mutant 106 (the search control's second waiting entry) survives, a
   listed miss of the bench, and `make internal-checks-mutants` fails on it.
@@ -182,10 +225,28 @@ The file is empty for the release run. Besides it:
   acts only on a miss, so it kept the result. The design passes, with no
   room at that corner.
 - The tile views against flat timing are compared on the 20 worst paths of
-  each group at SS and FF, in func mode only (runs/tile_views.rst).
-- The engine's Liberty agrees with flat timing within 4.4 ps on every port
-  but 19 inputs with long nets inside the engine (up to 25.7 ps, optimistic
-  for hold), compared at SS and FF on the sixth pass (doc/integration.rst).
+  each group, in both modes at SS, TT and FF (within 2.4 ps on the tenth
+  pass). No scan path through a tile is among them, and the tile's view
+  states its outputs' transitions at their whole load, its own net included,
+  so the tiles' scan outputs reach the engine's next buffer about 40 ps
+  faster in slew than flat timing gives (runs/top_ports.rst, "View check").
+  Sign-off, which times the engine with the tile's views, reads those paths
+  up to 20 ps kind; flat timing passes on them. The fix, transitions taken
+  at the pin in `flow/common/view_arcs.tcl`, changes the tile's views and so
+  rebuilds the engine, and is left to the next pass. The port ECO's views
+  are written from flat timing and do not carry it.
+- The tenth pass's own engine Liberty fails the port view check in every
+  mode and corner (long input nets up to 23.6 ps, the tiles' scan outputs
+  up to 20.9 ps, and `rst_n` up to 846 ps in func, where a view for both
+  modes holds the scan-mode reset bypass). It stays in the build as the
+  check's bad input, and integration takes the port ECO's views.
+- `flow/top/ports_eco.tcl` repeats procedures of `flow/top/eco.tcl` (the
+  violator list, the net signature, the locked legalisation and the
+  router's settings), since `eco.tcl` stays as the tenth pass built it.
+- `flow/top/eco.tcl` loads the database without the flow's don't-use
+  list, and its hold repair put three HB4xp67 cells into the tenth pass
+  (`hold36215` to `hold36217`), which that list bars. No sign-off check
+  reads the list. The port ECO sets it.
 - The routed ECO runs in two rounds, and each stops at any router
   violation it leaves and at any setup miss that it made worse. The second
   also stops at a hold miss. When the router stops on a pin without access
