@@ -13,6 +13,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from handoff_gds import Lef  # noqa: E402
 
 CORNERS = (("SS", "slow"), ("TT", "typical"), ("FF", "fast"))
+MODES = ("func", "shift")
 LOAD = 5.0  # fF, the SDC's port load
 ORIENTATIONS = ("R0", "MX", "MY", "R180")
 
@@ -114,6 +115,59 @@ def group_name(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
 
+def view_files(views, design, view):
+    """One Liberty per sign-off mode where the folder has any, else the corner's single view."""
+    per_mode = {mode: views / f"{design}_{mode}_{view}.lib" for mode in MODES}
+    if any(path.exists() for path in per_mode.values()):
+        return per_mode
+    return {"": views / f"{design}_{view}.lib"}
+
+
+def liberty_figures(path, design, corner):
+    pins, templates = liberty_cell(path, design)
+    figures = {}
+    for clock in ("clk", "ring_clk"):
+        if clock not in pins:
+            continue
+        latency = {}
+        for timing in pins[clock].groups:
+            kind = timing.attributes.get("timing_type")
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                for table in timing.groups:
+                    latency[(kind[:3], table.kind)] = numbers(table.attributes["values"])[0]
+        if len(latency) != 4:
+            raise ValueError(f"{clock} at {corner} has {len(latency)} of 4 clock tree path values in {path.name}")
+        figures[f"insertion {corner} {clock}"] = (
+            f"min rise {latency[('min', 'cell_rise')]:.1f} fall {latency[('min', 'cell_fall')]:.1f}, "
+            f"max rise {latency[('max', 'cell_rise')]:.1f} fall {latency[('max', 'cell_fall')]:.1f} ps")
+
+    timing_by_group = collections.defaultdict(lambda: collections.defaultdict(list))
+    for name, pin in pins.items():
+        for timing in pin.groups:
+            if timing.kind != "timing":
+                continue
+            kind = timing.attributes.get("timing_type")
+            related = timing.attributes.get("related_pin", "")
+            key = (group_name(name), related)
+            tables = {table.kind: table for table in timing.groups}
+            if kind in ("setup_rising", "hold_rising"):
+                for edge in ("rise_constraint", "fall_constraint"):
+                    timing_by_group[key][kind].extend(numbers(tables[edge].attributes["values"]))
+            elif kind == "rising_edge":
+                for edge in ("cell_rise", "cell_fall"):
+                    timing_by_group[key]["clock_to_output"].extend(at_load(tables[edge], templates))
+    for (group, related), values in sorted(timing_by_group.items()):
+        parts = []
+        if values["setup_rising"]:
+            parts.append(f"setup {max(values['setup_rising']):.1f}")
+        if values["hold_rising"]:
+            parts.append(f"hold {max(values['hold_rising']):.1f}")
+        if values["clock_to_output"]:
+            parts.append(f"clock to output {min(values['clock_to_output']):.1f} to {max(values['clock_to_output']):.1f}")
+        figures[f"ports {corner} {group} ({related})"] = f"{', '.join(parts)} ps"
+    return figures
+
+
 # TRACKS
 def read_tracks(path, tech_lef):
     directions = dict(re.findall(r"^LAYER (\w+)\s*\n\s*TYPE ROUTING ;\s*\n\s*DIRECTION (\w+) ;", tech_lef.read_text(), re.M))
@@ -173,7 +227,7 @@ def grid_straps(gds, design, layers):
     for name, (number, datatype) in layers.items():
         index = layout.find_layer(number, datatype)
         if index is None:
-            continue
+            raise ValueError(f"{gds.name} has no layer {number}/{datatype} ({name})")
         region = db.Region(top.begin_shapes_rec(index)).merged()
         long = [box for box in (polygon.bbox() for polygon in region.each()) if max(box.width(), box.height()) * layout.dbu > 100]
         straps[name] = [(box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu) for box in long]
@@ -188,13 +242,15 @@ def pitch_text(positions):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("build", type=pathlib.Path, help="build folder with DESIGN/views and DESIGN/results")
+    parser.add_argument("build", type=pathlib.Path, help="build folder with the design's views and results")
     parser.add_argument("--design", default="kabru_me")
+    parser.add_argument("--folder", help="the design's folder in the build folder, by default the design's name")
     parser.add_argument("--platform", type=pathlib.Path, default=pathlib.Path("/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--signoff", type=pathlib.Path, help="the level's sign-off output, for its mean clock arrival and port slack")
     arguments = parser.parse_args()
     design = arguments.design
-    views = arguments.build / design / "views"
+    folder = arguments.build / (arguments.folder or design)
+    views = folder / "views"
     platform = arguments.platform
 
     try:
@@ -266,60 +322,34 @@ def main():
             print(f"{design} tracks {orientation}: {'; '.join(parts)}")
 
         # GRID OVER THE MACRO
-        gds = arguments.build / design / "results" / "6_final.gds"
-        if gds.exists():
-            straps = grid_straps(gds, design, {"M8": (80, 0), "M9": (90, 0)})
-            for name, boxes in straps.items():
-                if not boxes:
-                    print(f"{design} grid {name}: none")
-                    continue
-                vertical = boxes[0][3] - boxes[0][1] > boxes[0][2] - boxes[0][0]
-                starts = [box[0] if vertical else box[1] for box in boxes]
-                widths = sorted({round((box[2] - box[0]) if vertical else (box[3] - box[1]), 3) for box in boxes})
-                print(f"{design} grid {name}: {len(boxes)} {'vertical' if vertical else 'horizontal'} straps, width {widths}, "
-                      f"spacing between starts {pitch_text(starts)} um, first at {min(starts):.3f}")
+        gds = folder / "results" / "6_final.gds"
+        if not gds.exists():
+            raise OSError(f"no {gds}")
+        straps = grid_straps(gds, design, {"M8": (80, 0), "M9": (90, 0)})
+        for name, boxes in straps.items():
+            if not boxes:
+                print(f"{design} grid {name}: none")
+                continue
+            vertical = boxes[0][3] - boxes[0][1] > boxes[0][2] - boxes[0][0]
+            starts = [box[0] if vertical else box[1] for box in boxes]
+            widths = sorted({round((box[2] - box[0]) if vertical else (box[3] - box[1]), 3) for box in boxes})
+            print(f"{design} grid {name}: {len(boxes)} {'vertical' if vertical else 'horizontal'} straps, width {widths}, "
+                  f"spacing between starts {pitch_text(starts)} um, first at {min(starts):.3f}")
 
         # CLOCK INSERTION AND PORT TIMING
+        # A figure that differs between the modes' views is printed for each mode.
         for corner, view in CORNERS:
-            pins, templates = liberty_cell(views / f"{design}_{view}.lib", design)
-            for clock in ("clk", "ring_clk"):
-                if clock not in pins:
+            files = view_files(views, design, view)
+            print(f"{design} views {corner}: {', '.join(path.name for path in files.values())}")
+            figures = {mode: liberty_figures(path, design, corner) for mode, path in files.items()}
+            for key in dict.fromkeys(key for lines in figures.values() for key in lines):
+                texts = {mode: lines.get(key) for mode, lines in figures.items()}
+                if len(set(texts.values())) == 1:
+                    print(f"{design} {key}: {texts.popitem()[1]}")
                     continue
-                latency = {}
-                for timing in pins[clock].groups:
-                    kind = timing.attributes.get("timing_type")
-                    if kind in ("min_clock_tree_path", "max_clock_tree_path"):
-                        for table in timing.groups:
-                            latency[(kind[:3], table.kind)] = numbers(table.attributes["values"])[0]
-                if len(latency) != 4:
-                    raise ValueError(f"{clock} at {corner} has {len(latency)} of 4 clock tree path values")
-                print(f"{design} insertion {corner} {clock}: min rise {latency[('min', 'cell_rise')]:.1f} fall {latency[('min', 'cell_fall')]:.1f}, "
-                      f"max rise {latency[('max', 'cell_rise')]:.1f} fall {latency[('max', 'cell_fall')]:.1f} ps")
+                for mode, line in texts.items():
+                    print(f"{design} {key} {mode}: {line or 'no arc'}")
 
-            timing_by_group = collections.defaultdict(lambda: collections.defaultdict(list))
-            for name, pin in pins.items():
-                for timing in pin.groups:
-                    if timing.kind != "timing":
-                        continue
-                    kind = timing.attributes.get("timing_type")
-                    related = timing.attributes.get("related_pin", "")
-                    key = (group_name(name), related)
-                    tables = {table.kind: table for table in timing.groups}
-                    if kind in ("setup_rising", "hold_rising"):
-                        for edge in ("rise_constraint", "fall_constraint"):
-                            timing_by_group[key][kind].extend(numbers(tables[edge].attributes["values"]))
-                    elif kind == "rising_edge":
-                        for edge in ("cell_rise", "cell_fall"):
-                            timing_by_group[key]["clock_to_output"].extend(at_load(tables[edge], templates))
-            for (group, related), values in sorted(timing_by_group.items()):
-                parts = []
-                if values["setup_rising"]:
-                    parts.append(f"setup {max(values['setup_rising']):.1f}")
-                if values["hold_rising"]:
-                    parts.append(f"hold {max(values['hold_rising']):.1f}")
-                if values["clock_to_output"]:
-                    parts.append(f"clock to output {min(values['clock_to_output']):.1f} to {max(values['clock_to_output']):.1f}")
-                print(f"{design} ports {corner} {group} ({related}): {', '.join(parts)} ps")
         # SIGN-OFF'S MEAN ARRIVAL AND PORT SLACK
         if arguments.signoff:
             for mode in sorted(path.name for path in (arguments.signoff / "timing").iterdir()):
@@ -343,7 +373,7 @@ def main():
                     for (group, check), slack in sorted(worst.items()):
                         print(f"{design} signoff {mode} {corner} port {group} {check} {slack * 1000:.1f} ps")
     except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"handoff_figures {design}: FAIL {error!r}")
+        print(f"handoff_figures {design}: FAIL {type(error).__name__}: {error}")
         return 1
     return 0
 

@@ -5,16 +5,17 @@ Kabru-ME is delivered as one hard macro, ``kabru_me``, with its GDS, LEF
 abstract, Liberty views for each sign-off mode at the SS, TT and FF
 corners, netlist, SPEF and one SDC for each sign-off mode. It sits between
 the fetch engine, which reads frames from memory, and the warp and merge
-partitions, which take its vectors. These notes state what the chip must do for the macro to behave as
-the specification says.
+partitions, which take its vectors. These notes state what the chip must do
+for the macro to behave as the specification says.
 
-The figures below are those of the seventh pass, taken from its final
-database, the views written from it (``make handoff``) and its sign-off run.
-The release run rebuilt the same databases from a clean checkout. We print them with
-``checks/handoff_figures.py``, so that they can be taken again from the
-release run::
+The figures below are those of the port ECO on the tenth pass
+(runs/top_ports.rst), taken from its final database, the views written from
+it and its sign-off record run (runs/excerpts/top_ports_signoff.txt). The
+ECO has not yet been rebuilt from a clean checkout. We print them with
+``checks/handoff_figures.py``, which reads each mode's views where the
+folder has them::
 
-    python3 checks/handoff_figures.py build --signoff build/signoff/kabru_me
+    python3 checks/handoff_figures.py build --folder kabru_me_ports --signoff build/signoff/kabru_me_ports
 
 Fetch engine
 ------------
@@ -91,26 +92,30 @@ which sign-off measures with the driving buffer in front of the pin (about
      - ``ring_clk`` insertion (ps)
      - ``ring_clk`` mean arrival (ps)
    * - SS
-     - 392.4 to 674.8
-     - 493.4
-     - 128.6 to 163.9
-     - 167.1
+     - 409.1 to 655.0
+     - 510.3
+     - 144.9 to 186.8
+     - 175.8
    * - TT
-     - 303.5 to 513.2
-     - 378.2
-     - 97.0 to 119.9
-     - 124.6
+     - 316.6 to 487.3
+     - 390.1
+     - 108.7 to 136.9
+     - 132.2
    * - FF
-     - 256.4 to 425.3
-     - 315.0
-     - 79.4 to 97.6
-     - 100.8
+     - 266.0 to 398.1
+     - 324.0
+     - 88.5 to 111.6
+     - 107.4
+
+The insertion is that of the func views. The shift views differ by at most
+0.2 ps, and the mean arrival is the same in both modes.
 
 The chip's flops that face the engine must therefore see the edge about the
 mean arrival later than the engine's clock pin. A flop clocked at the pin
-itself misses hold into the engine. In the read check below, the host's flop
-misses it on ``req_ready`` by 292.7 ps at SS and 228.1 ps at FF, and on
-``ring_out_ready`` by 25.6 ps and 36.2 ps.
+itself misses hold into the engine. In the read check of the ECO's pack
+below, the host's flop misses it on ``req_ready`` by 338.2 ps at SS and
+250.1 ps at FF, and on ``ring_out_ready`` by 15.6 ps and 32.1 ps, in both
+modes.
 
 Port timing
 -----------
@@ -120,8 +125,9 @@ the mean arrival above, as the engine's SDC sets the budgets and the
 sign-off limits lock them. An input may change from that arrival on and must be
 stable by the budget after it. An output holds until that arrival and is
 valid by the budget before the next one. The engine's own side is in the
-Liberty. The seventh pass's sign-off run meets every budget in both modes,
-with the slack below for the worst pin of each group.
+Liberty. The port ECO's sign-off run meets every budget in both modes,
+with the func mode's slack below for the worst pin of each group. Hold is
+the same in shift.
 
 .. list-table::
    :header-rows: 1
@@ -134,65 +140,66 @@ with the slack below for the worst pin of each group.
    * - ``win_tdata``, ``win_tvalid``, ``win_tlast``
      - in
      - 0.4
-     - 30.4
-     - 22.9
+     - 51.6
+     - 18.4
    * - ``win_tready``
      - out
      - 0.4
-     - 297.1
-     - 127.3
+     - 359.3
+     - 91.6
    * - ``req_ready``
      - in
      - 0.5
-     - 40.2
-     - 25.2
+     - 48.9
+     - 13.5
    * - ``req_valid``, ``req_data``
      - out
      - 0.5
-     - 249.6
-     - 39.4
+     - 248.8
+     - 42.9
    * - ``vec_ready``
      - in
      - 0.45
-     - 42.2
-     - 13.1
+     - 41.0
+     - 23.4
    * - ``vec_valid``, ``vec_data``
      - out
      - 0.45
-     - 313.8
-     - 46.5
+     - 304.1
+     - 66.2
    * - ``ring_in_valid``, ``ring_in_write``, ``ring_in_addr``,
        ``ring_in_data``, ``ring_out_ready``
      - in
      - 4.0
-     - 5,410.3
-     - 11.3
+     - 5,404.4
+     - 13.8
    * - ``ring_in_ready``, ``ring_out_valid``, ``ring_out_write``,
        ``ring_out_addr``, ``ring_out_data``
      - out
      - 4.0
-     - 5,796.3
-     - 37.4
+     - 5,795.8
+     - 35.6
    * - ``scan_in``
      - in
      - 0.05
-     - 155.8
-     - 28.2
+     - 108.9
+     - 16.7
    * - ``scan_out``
      - out
      - 0.05
-     - 22.2
-     - 122.8
+     - 60.8
+     - 137.6
    * - ``rst_n``, ``ring_rst_n``
      - in
      - one ``clk`` period to the first synchroniser stage
-     - 249.4
+     - 223.3
      - not timed
 
-Every port is loaded with 5 fF in sign-off. The scan ports carry nothing in
-functional mode, and the func SDC gives them 5% of the period only to keep
-them constrained. In shift the scan ports have 4 ns outside and meet it
-with 5,072.2 ps at SS.
+Sign-off lists no setup path from ``ring_out_ready``, so the ring inputs'
+setup slack is that of the other four. Every port is loaded with 5 fF in
+sign-off. The scan ports carry nothing in functional mode, and the func SDC
+gives them 5% of the period only to keep them constrained. In shift the
+scan ports have 4 ns outside and meet it with 5,110.8 ps at SS.
 
 Scan
 ----
@@ -200,9 +207,9 @@ Scan
 The engine has 37 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 31 are the tiles' (chain ``4 t + c`` is chain ``c`` of tile
 ``t``), chains 32 to 35 hold the top's ``clk`` flip-flops and chain 36 its
-``ring_clk`` flip-flops. No chain mixes clock domains. The seventh pass's
+``ring_clk`` flip-flops. No chain mixes clock domains. The port ECO's
 chains hold 177 to 1,033 flip-flops, 18,819 in all, and every chain shifts in
-the scan flush check.
+the scan flush check (runs/excerpts/top_ports_checks.txt).
 
 - ``scan_en`` high makes every scan flip-flop shift and enables every clock
   gate.
@@ -330,9 +337,10 @@ wide every 10.8 um from y = 4.28 um, tie them to its grid and are not pins.
 The chip's grid is expected to feed the M9 straps from above at a pitch of
 30 um or less. The static IR drop budget is 3% of the supply, shared as 2%
 for the engine's top grid and 1% inside each tile, and both shares are
-computed with feed points at that pitch. The seventh pass's sign-off run reads
-1.60% (11.2 mV) at the top, and the tile's own sign-off run 0.75% (5.2 mV). A
-coarser feed adds its own drop to the chip's budget.
+computed with feed points at that pitch. The port ECO's sign-off run reads
+1.60% (11.2 mV) at the top, and the tile's own sign-off run on the tenth pass,
+whose tile the ECO keeps, 0.75% (5.2 mV). A coarser feed adds its own drop to
+the chip's budget.
 
 Only the chip's power may run over the engine, and only on M8 and M9. A chip
 M9 strap must lie on an M9 pin of its own net. A chip M8 strap must stay in
@@ -480,9 +488,10 @@ OpenROAD session on the final database with its SPEF and all three corners,
 and written out by ``write_sdc`` (``checks/handoff_sdc.tcl``). Its first line
 sets the units to ps and fF, the kit's. It is the SDC that sign-off times,
 with one difference. Sign-off picks the register that the port budgets count
-from at each corner, while the written file names one for all three. In the
-sixth pass that register is within 1.8 ps of the mean arrival at every
-corner. The port delays name the register's clock pin, so the file serves
+from at each corner, while the written file names one for all three. In
+the port ECO's pack that register is within 1.0 ps of the mean arrival at
+every corner in both modes. The port delays name the register's clock pin,
+so the file serves
 the engine's netlist and not the abstract. The flow's own ``6_final.sdc`` is
 not handed off, because it leaves ``scan_en`` free and bounds the scan
 ports, which no sign-off mode does.
@@ -529,10 +538,11 @@ and the GDS is read like this:
    top = layout.top_cells()[0]   # kabru_me
    box = top.dbbox()             # (0,0;600,267.3)
 
-The check passes on the sixth and seventh passes, where the 831 pins of the abstract
-match the Liberty at every corner and the 20 items of the file and layout
-part pass. It refuses the fifth pass's abstract against the sixth pass's GDS,
-where 235 pin labels lie outside their LEF shapes.
+The check passes on the port ECO's pack (``make handoff-pack``), where the
+831 pins of the abstract match each of the six Liberty files and the 21
+items of the file and layout part pass. It refused the fifth pass's
+abstract against the sixth pass's GDS, where 235 pin labels lie outside
+their LEF shapes.
 ``tests/cases/handoff/bad_inputs.py`` runs it on a good pack and on copies
 with one defect each, all of which it must refuse:
 
@@ -541,14 +551,15 @@ with one defect each, all of which it must refuse:
 - a GDS with another top cell
 - a func SDC with ``scan_en`` high
 - a missing SPEF
-- a Liberty cut short
+- a Liberty cut short, one mode's Liberty missing, or a Liberty of one
+  corner left beside those of each mode
 
 Estimated or unchecked
 ----------------------
 
 - The SRAMs have a typical view only, which the SDC derates by 10% early
   and late at every corner. The timing of every SRAM path, the SRAMs' power
-  (92.5 mW of the 198.3 mW, the macros' 173.4 mW less the tiles' 80.9 mW)
+  (92.5 mW of the 198.1 mW, the macros' 173.5 mW less the tiles' 81.0 mW)
   and the IR drop, which takes 2 mW per window bank and 1 mW per other SRAM,
   are therefore estimates.
 - The views are compared with flat timing for the driver and load of the
