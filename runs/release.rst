@@ -182,6 +182,18 @@ of the tenth pass ran again.
      - cb5f08c
      - all pass
      - runs/excerpts/top_ports_checks.txt
+   * - the tile views against flat timing on the ECO, both modes, SS, TT and FF
+     - f37ed37
+     - pass, within 2.4 ps
+     - runs/excerpts/top_ports_tile_views.txt
+   * - the port view check on the ECO's views, both modes, SS, TT and FF
+     - 96445f6
+     - pass, within 1.8 ps (the tenth pass's views fail, the check's bad input)
+     - runs/excerpts/top_ports_view_check.txt
+   * - ``make handoff-pack``
+     - 96445f6
+     - read check and GDS check pass (21 items)
+     - runs/excerpts/top_ports_handoff.txt
 
 ::
 

@@ -63,6 +63,8 @@ signs it off with the same limits, frozen against that database:
   views, its bad input (runs/excerpts/top_ports_view_check.txt).
 - The release bars pass on the ECO against that record, 31 checks
   (runs/excerpts/top_ports_release.txt).
+- `make handoff-pack` packs the ECO with six engine Liberty files, and its
+  read and GDS checks pass (runs/excerpts/top_ports_handoff.txt).
 
 **Integration takes the ECO's engine**, `build/kabru_me_ports`, which
 `make handoff` packs. Release 1.1 is not complete: the one `make signoff`
