@@ -159,6 +159,15 @@ tenth pass's final database:
 The three clock-tree changes are ``ring_clk``'s new buffer and the two roots
 that now hang from it, listed under ``except`` with that reason.
 
+Sign-off of the result (runs/excerpts/top_ports_signoff.txt) gives SIGNOFF
+PASS with 30 checks and the goals, and the release bars pass with 31
+(runs/excerpts/top_ports_release.txt). Its worst paths are the tenth pass's:
+setup +20.5 ps at SS from ``u_reduction.pair_cost_q[0]`` into the clock gate
+of the running best, and hold +0.4 ps at FF from
+``u_window_writer.g_lane[12].u_convert.value[9]`` into the scan input of
+``beat_samples[6]`` (runs/excerpts/top_ports_worst_paths.txt). The cell
+area rose from 5,762 to 5,778 um2.
+
 View check
 ----------
 
