@@ -190,6 +190,10 @@ of the tenth pass ran again.
      - 96445f6
      - pass, within 1.8 ps (the tenth pass's views fail, the check's bad input)
      - runs/excerpts/top_ports_view_check.txt
+   * - ``signoff run signoff/kabru_me.toml --release``, the engine's own configuration with its shared part in ``signoff/kabru_me_common.toml``
+     - 2dfa574
+     - SIGNOFF PASS, 30 passed
+     - runs/excerpts/top_tenth_pass_release_common.txt
    * - ``make handoff-pack``
      - 96445f6
      - read check and GDS check pass (21 items)
@@ -202,6 +206,8 @@ of the tenth pass ran again.
 Not done
 --------
 
+- CI passed 12 of 12 steps in 1,139 s on a fresh clone of 0db8a25, with
+  sign-off and view runs beside it.
 - The one ``make signoff`` from a fresh clone with an empty build folder,
   which builds the tenth pass, the ECO and its views in one chain and signs
   off all three configurations, has not been run.

@@ -65,6 +65,9 @@ signs it off with the same limits, frozen against that database:
   (runs/excerpts/top_ports_release.txt).
 - `make handoff-pack` packs the ECO with six engine Liberty files, and its
   read and GDS checks pass (runs/excerpts/top_ports_handoff.txt).
+- The engine's own configuration, whose shared part now stands in
+  `signoff/kabru_me_common.toml`, still passes the release bars on the
+  tenth pass (30 checks, runs/excerpts/top_tenth_pass_release_common.txt).
 
 **Integration takes the ECO's engine**, `build/kabru_me_ports`, which
 `make handoff` packs. Release 1.1 is not complete: the one `make signoff`
@@ -169,12 +172,12 @@ Verilator, Icarus Verilog and Python 3.
 | `make top-vt` | the flavour swap on the routed top, after the extraction that names its nets apart from its cells |
 | `make top-eco` | the routed ECO on the swapped top, in two rounds: hold, slew and capacitance repaired on extracted wires, only the changed nets routed again; the second round's result is the routed database for the final stage |
 | `make top-ports` | the port ECO on the engine's final database, in two rounds, then the flow's final stage, into `build/kabru_me_ports` |
-| `make top-ports-views` | the port ECO's abstract and its Liberty for each sign-off mode and corner, from flat timing |
+| `make top-ports-views` | the port ECO's abstract and its Liberty for each sign-off mode and corner, from flat timing, six sessions side by side on `VIEW_CORES` threads each (2) |
 | `make top-ports-signoff` | `signoff` on the port ECO (`signoff/kabru_me_ports.toml`) |
 | `make tile-route-picture`, `make top-route-picture` | a picture of each routed level |
 | `make checks` | the project's own checks (flat timing, the tile views against flat timing, the engine's views against flat timing at every port, rotator, figures, cell census, scan flush, four-state); the engine's checks read the port ECO's result, or the engine's own with `ENGINE=kabru_me` |
 | `make internal-checks` | the bench with checks bound inside the design; `make internal-checks-mutants` adds the top's mutant survivors |
-| `make signoff` | both levels from a clean checkout to GDS, the port ECO, their views, `signoff` on the tile, the engine and the ECO, and the checks; the tile's sign-off runs beside the engine's flow on `SIDE_CORES` threads (4), and both engine sign-offs on `SIDE_CORES` threads each beside the checks, three at a time, with their logs in `build/signoff`; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make signoff` | both levels from a clean checkout to GDS, the port ECO, their views, `signoff` on the tile, the engine and the ECO, and the checks; each sign-off runs on `SIDE_CORES` threads (4) beside the flow (the tile's beside the engine's flow, the engine's beside the port ECO, the ECO's beside the views), with its log in `build/signoff`, and the checks follow three at a time; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `signoff run signoff/kabru_me.toml --release` | the release bars, against the committed record (the tile first, since the top reads its report) |
 | `make handoff` | the views of the tile and the port ECO, then `make handoff-pack` |
 | `make handoff-pack` | GDS, LEF, Liberty at SS, TT and FF (the engine's for each sign-off mode), netlist, SPEF and one SDC per sign-off mode of the tile and the port ECO's engine in `build/handoff`, then `make handoff-check` |
@@ -185,9 +188,10 @@ Verilator, Icarus Verilog and Python 3.
 `build/` holds every result and may be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
 
-CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 946 s on
-a fresh clone of commit 8ed823a with an empty HOME, with the tile's release
-run beside it, against its aim of 20 minutes.
+CI (`bash .ci/run`, 12 steps with both floorplan checks) passed in 1,139 s
+on a fresh clone of commit 0db8a25 with an empty HOME, with sign-off and view
+runs beside it, against its aim of 20 minutes (946 s on 8ed823a with less
+beside it).
 
 ## Open items
 
