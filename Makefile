@@ -267,17 +267,22 @@ top-ports: top-final
 	fi
 
 # The ECO's Liberty is written from flat timing, one file for each sign-off
-# mode and corner (flow/top/flat_views.tcl).
+# mode and corner (flow/top/flat_views.tcl). The six sessions run side by
+# side on VIEW_CORES threads each, about 3.6 GB apiece, and each keeps its
+# log in the flow's log folder.
+VIEW_CORES ?= 2
 ports_view = $(ports_orfs) run VIEWS_DIR=$(PORTS)/views RUN_SCRIPT=$(CURDIR)/flow/top/flat_views.tcl \
   RUN_LOG_NAME_STEM=7_flat_views_$(1)_$(2) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
-  TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results OPENROAD_EXE=$(STA)
+  TILE_RESULTS_DIR=$(BUILD)/kabru_tile/results OPENROAD_EXE=$(STA) NUM_CORES=$(VIEW_CORES)
 
 top-ports-views: top-ports
 	rm -rf $(PORTS)/views
 	$(call engine_view,kabru_me_ports,abstract)
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  $(call ports_view,$$mode,$$corner) || status=1; \
-	done; done; exit $$status
+	@status=0; pids=; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call ports_view,$$mode,$$corner) > /dev/null 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^Input slew limit\|Error" $(PORTS)/logs/7_flat_views_*.log; exit $$status
 	tclsh flow/top/supply_pins.tcl $(PORTS)/views/kabru_me.lef $(PORTS)/views/kabru_me_*_*.lib
 
 top-ports-signoff: top-ports
@@ -453,12 +458,14 @@ checks:
 # From a clean checkout: the tile to GDS and its views, the engine against
 # them, the port ECO on the engine, then sign-off of the tile, the engine and
 # the ECO, and the project checks. Each step is its own make, so that the
-# engine's configuration finds the routed tile's views. The tile's sign-off
-# runs beside the engine's flow on SIDE_CORES threads, the engine's views
-# beside the ECO, and both engine sign-offs on SIDE_CORES threads each
-# beside the checks, three at a time. Each sign-off keeps its log in
-# build/signoff. Once built, the levels are not looked at again by these
-# makes, whose thread counts differ from the flow's.
+# engine's configuration finds the routed tile's views and the tile's
+# sign-off report. Sign-off runs on SIDE_CORES threads beside the flow: the
+# tile's beside the engine's flow, the engine's beside the port ECO, and the
+# ECO's beside the views. The checks follow, three at a time. Each sign-off
+# keeps its log in build/signoff. The pairs are chosen by memory: the ECO's
+# routing peaks at 25 GB, a sign-off run at 15 GB and the six views at
+# 22 GB. Once built, the levels are not looked at again by these makes,
+# whose thread counts differ from the flow's.
 SIDE_CORES ?= 4
 signoff_built := -o tile-final -o tile-views -o top-final -o top-views -o top-ports -o top-ports-views
 .PHONY: top-signoff signoff
@@ -468,21 +475,24 @@ top-signoff: top-final
 
 signoff:
 	$(MAKE) --no-print-directory tile-views
-	@mkdir -p $(BUILD)/signoff; status=0; \
+	@mkdir -p $(BUILD)/signoff; status=0; top=; ports=; \
 	$(MAKE) --no-print-directory $(signoff_built) tile-signoff NUM_CORES=$(SIDE_CORES) \
 	  > $(BUILD)/signoff/kabru_tile.log 2>&1 & tile=$$!; \
 	$(MAKE) --no-print-directory top-final || status=1; \
-	if [ $$status = 0 ]; then \
-	  $(MAKE) --no-print-directory -j2 top-views top-ports-views || status=1; \
-	fi; \
 	wait $$tile || status=1; cat $(BUILD)/signoff/kabru_tile.log; \
 	if [ $$status = 0 ]; then \
 	  $(MAKE) --no-print-directory $(signoff_built) top-signoff NUM_CORES=$(SIDE_CORES) \
 	    > $(BUILD)/signoff/kabru_me.log 2>&1 & top=$$!; \
+	  $(MAKE) --no-print-directory top-ports || status=1; \
+	fi; \
+	if [ $$status = 0 ]; then \
 	  $(MAKE) --no-print-directory $(signoff_built) top-ports-signoff NUM_CORES=$(SIDE_CORES) \
 	    > $(BUILD)/signoff/kabru_me_ports.log 2>&1 & ports=$$!; \
-	  $(MAKE) --no-print-directory $(signoff_built) -k -j3 $(check_targets) || status=1; \
-	  wait $$top || status=1; cat $(BUILD)/signoff/kabru_me.log; \
-	  wait $$ports || status=1; cat $(BUILD)/signoff/kabru_me_ports.log; \
+	  $(MAKE) --no-print-directory -o top-final -o top-ports -j2 top-views top-ports-views || status=1; \
 	fi; \
+	if [ $$status = 0 ]; then \
+	  $(MAKE) --no-print-directory $(signoff_built) -k -j3 $(check_targets) || status=1; \
+	fi; \
+	if [ -n "$$top" ]; then wait $$top || status=1; cat $(BUILD)/signoff/kabru_me.log; fi; \
+	if [ -n "$$ports" ]; then wait $$ports || status=1; cat $(BUILD)/signoff/kabru_me_ports.log; fi; \
 	exit $$status

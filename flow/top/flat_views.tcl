@@ -24,7 +24,9 @@ proc set_driving_cell {args} {}
 source [file join [file dirname [info script]] .. .. checks flat_design.tcl]
 
 # A load set after the SPEF is timed wrongly until the SPEF is read again, so
-# every SPEF is read again after each load.
+# every SPEF is read again after each load. The engine's alone is not enough:
+# it drops the tile's part of the nets that cross the tile's edge, which put
+# the scan outputs' clock-to-output up to 138 ps off in a trial.
 proc read_parasitics {} {
   global top_results tile_results tiles
   read_spef $top_results/6_final.spef
