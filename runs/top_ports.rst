@@ -231,7 +231,11 @@ each sign-off mode and corner, and the hand-off packs six engine Liberty
 files. A port that the mode holds by case analysis (``scan_en`` and
 ``scan_mode``) has no arc in that mode's view. Each view took about 45
 minutes on two threads, most of it in the arc tables, which time the flat
-design 70 times.
+design 70 times and read every SPEF again after each of the seven loads.
+A trial that read only the engine's SPEF again ran in 22 minutes on four
+threads, but lost the tile's part of the nets that cross the tile's edge and
+put the scan outputs' clock-to-output up to 138 ps off, so it was not kept.
+``make top-ports-views`` runs the six sessions side by side.
 
 .. list-table::
    :header-rows: 1

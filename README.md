@@ -202,7 +202,8 @@ The file is empty for the release run. Besides it:
   The port ECO, its views, its sign-off, its release bars and the checks on
   it ran in a clone that holds the tenth pass's build, with the ECO's first
   round by an earlier form of its script (runs/top_ports.rst, "What was
-  run"). Such a run, of about six hours, is the next step.
+  run"). Such a run, of about six and a half hours by the stage times seen
+  so far, is the next step.
 
 - Top mutant 106 (the search control's second waiting entry) survives, a
   listed miss of the bench, and `make internal-checks-mutants` fails on it.
