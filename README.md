@@ -57,7 +57,6 @@ signs it off with the same limits, frozen against that database:
   scan flush and the tile views against flat timing (both modes, SS, TT and
   FF) pass on it (runs/excerpts/top_ports_checks.txt,
   runs/excerpts/top_ports_tile_views.txt).
-
 - The port view check passes on the ECO's views, within 1.8 ps at every
   port in both modes at SS, TT and FF, and fails on the tenth pass's own
   views, its bad input (runs/excerpts/top_ports_view_check.txt).
