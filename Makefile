@@ -279,7 +279,7 @@ top-ports-views: top-ports
 	rm -rf $(PORTS)/views
 	$(call engine_view,kabru_me_ports,abstract)
 	@status=0; pids=; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  $(call ports_view,$$mode,$$corner) > /dev/null 2>&1 & pids="$$pids $$!"; \
+	  $(call ports_view,$${mode},$${corner}) > /dev/null 2>&1 & pids="$$pids $$!"; \
 	done; done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h "^Input slew limit\|Error" $(PORTS)/logs/7_flat_views_*.log; exit $$status
