@@ -194,6 +194,10 @@ of the tenth pass ran again.
      - 2dfa574
      - SIGNOFF PASS, 30 passed
      - runs/excerpts/top_tenth_pass_release_common.txt
+   * - ``make top-ports-views``, the six views side by side
+     - e9b800f
+     - written in 34 minutes, equal byte for byte to the views above
+     - runs/top_ports.rst, "View check"
    * - ``make handoff-pack``
      - 96445f6
      - read check and GDS check pass (21 items)

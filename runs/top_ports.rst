@@ -235,7 +235,10 @@ design 70 times and read every SPEF again after each of the seven loads.
 A trial that read only the engine's SPEF again ran in 22 minutes on four
 threads, but lost the tile's part of the nets that cross the tile's edge and
 put the scan outputs' clock-to-output up to 138 ps off, so it was not kept.
-``make top-ports-views`` runs the six sessions side by side.
+``make top-ports-views`` runs the six sessions side by side. At e9b800f it
+wrote all six again in 34 minutes, with the supply pins, byte for byte equal
+to the views that the check and the hand-off read; its log names lacked the
+mode, which 96bbee3 mends.
 
 .. list-table::
    :header-rows: 1
