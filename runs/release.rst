@@ -155,8 +155,69 @@ are unchanged, and ``make`` builds its databases as before. The ECO is a
 scripted stage on the engine's final database, ``make top-ports``, with its
 own sign-off configuration, ``signoff/kabru_me_ports.toml``.
 
-Runs
-----
+Build
+-----
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran in a fresh clone of
+commit 1017d1d, with an empty build folder under /var/cache and an empty
+HOME, from 20:17. It built the tile to GDS and its
+views, the engine (the tenth pass), the port ECO and the ECO's six views,
+signed off all three configurations with the record, and ran every project
+check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - excerpt
+   * - ``kabru_tile`` record run, beside the engine's flow
+     - SIGNOFF PASS, 27 passed with its goal
+     - runs/excerpts/release11_tile_record.txt
+   * - ``kabru_me`` record run, beside the port ECO
+     - SIGNOFF PASS, 29 passed with its goals
+     - runs/excerpts/release11_me_record.txt
+   * - ``kabru_me_ports`` record run, beside the ECO's views
+     - SIGNOFF PASS, 30 passed with its goals (frozen: 8 of 8)
+     - runs/excerpts/release11_ports_record.txt
+   * - project checks, three at a time
+     - every check passed that had ended at this commit; the engine's scan flush was still running
+     - runs/excerpts/release11_checks.txt
+
+Every record run wrote the figures already committed in runs/signoff.csv,
+so the file did not change. The build repeated the earlier ones bit for
+bit: the engine's and the ECO's final databases have the same bytes as
+those of the runs below, and the ECO selected the same 127 ports and added
+the same 131 cells::
+
+   ports ECO: 127 ports selected, listed in ports_eco_selected.tsv
+   ports ECO round 1: 130 cells added, 257 nets with changed pins lose their wires
+   ports ECO round 2: 1 pins over the slew limit get a buffer halfway along their nets
+   ports ECO round 2: 1 cells added, 2 nets with changed pins lose their wires
+
+The release bars ran on the same build, each in its own output folder so
+that the record runs' reports stayed in place. The tile's ran beside the
+engine's flow, and the engine's and the ECO's beside the checks, on six
+threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - excerpt
+   * - ``signoff run signoff/kabru_tile.toml --release``
+     - SIGNOFF PASS, 28 passed
+     - runs/excerpts/release11_tile_release.txt
+   * - ``signoff run signoff/kabru_me.toml --release``
+     - running at this commit
+     - runs/excerpts/release11_me_release.txt
+   * - ``signoff run signoff/kabru_me_ports.toml --release``
+     - running at this commit
+     - runs/excerpts/release11_ports_release.txt
+
+Earlier runs
+------------
 
 The runs below were made in a clone that holds the tenth pass's build,
 moved forward to each commit named, and not from a fresh clone. The
@@ -212,7 +273,7 @@ Not done
 
 - CI passed 12 of 12 steps in 1,139 s on a fresh clone of 0db8a25, with
   sign-off and view runs beside it.
-- The one ``make signoff`` from a fresh clone with an empty build folder,
-  which builds the tenth pass, the ECO and its views in one chain and signs
-  off all three configurations, has not been run.
+- At this commit the engine's scan flush, the last step of the one
+  ``make signoff`` above, and the release bars of the engine and the ECO
+  were still running.
 

@@ -69,9 +69,12 @@ signs it off with the same limits, frozen against that database:
   tenth pass (30 checks, runs/excerpts/top_tenth_pass_release_common.txt).
 
 **Integration takes the ECO's engine**, `build/kabru_me_ports`, which
-`make handoff` packs. Release 1.1 is not complete: the one `make signoff`
-from a fresh clone that builds the ECO in its chain has not been run (see
-"Open items").
+`make handoff` packs. Release 1.1 is not complete at this commit: one `make signoff`
+from a fresh clone of 1017d1d has built the tile, the engine, the ECO and
+its views, and signed off all three configurations with the record (tile 27
+checks, engine 29, ECO 30 with its goals), but its last check and the
+release bars of the engine and the ECO were still running
+(runs/release.rst, "Release 1.1").
 
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
