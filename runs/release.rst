@@ -186,8 +186,8 @@ check:
 
 Every record run wrote the figures already committed in runs/signoff.csv,
 so the file did not change. The build repeated the earlier ones bit for
-bit: the engine's and the ECO's final databases have the same bytes as
-those of the runs below, and the ECO selected the same 127 ports and added
+bit: the tile's, the engine's and the ECO's final databases and the ECO's
+six Liberty views have the same bytes as those of the runs below, and the ECO selected the same 127 ports and added
 the same 131 cells::
 
    ports ECO: 127 ports selected, listed in ports_eco_selected.tsv

@@ -505,3 +505,30 @@ without taps.
      - 0
      - deck clean; no routing marker
      - 5,778
+   * - release 1.1
+     - kabru_tile
+     - one make signoff from a fresh clone at 1017d1d: GDS and views, sign-off record run, then the release bars (runs/excerpts/release11_tile_record.txt, release11_tile_release.txt)
+     - +20.1 (sign-off)
+     - 0
+     - +15.2 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 3,503
+   * - release 1.1
+     - kabru_me
+     - the same make signoff: the tenth pass's engine again, byte for byte, sign-off record run, then the release bars (runs/excerpts/release11_me_record.txt, release11_me_release.txt)
+     - +20.5 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,762
+   * - release 1.1, port ECO
+     - kabru_me
+     - the same make signoff: the port ECO and its six views, byte for byte as before, sign-off record run with its goals, every project check, then the release bars (runs/excerpts/release11_ports_record.txt, release11_checks.txt, release11_ports_release.txt)
+     - +20.5 (sign-off)
+     - 0
+     - +0.4 (sign-off)
+     - 0
+     - deck clean; no routing marker
+     - 5,778

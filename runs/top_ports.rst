@@ -290,5 +290,10 @@ then written, and ``make top-ports`` of commit cb5f08c found it current.
 The sign-off record run and the project checks ran on that result at
 cb5f08c, and the release bars at 2dfa574. The six views ran through the
 flow's run target with the Makefile's command for each mode and corner, side
-by side, at the form of f37ed37, and the port view check at 29c5e4e. A full ``make signoff`` from a fresh clone, which runs both rounds
-in one chain, has not been run yet.
+by side, at the form of f37ed37, and the port view check at 29c5e4e.
+
+One ``make signoff`` from a fresh clone of 1017d1d then ran both rounds in
+its chain, from the engine's final database that it had built itself. The
+rounds made the same edits, their final database has the same bytes as the
+one above, and the record run, the port view check and the release bars
+passed on it (runs/release.rst, "Release 1.1").

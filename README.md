@@ -8,82 +8,71 @@ with eight copies of one hardened search tile (`kabru_tile`) beside a central
 spine of twenty SRAMs, the rotator, the reduction and the control
 (`kabru_me`).
 
-![routed engine, tenth pass](runs/top_final.png)
+![routed engine, tenth pass, on which Release 1.1 adds 131 port and slew buffers](runs/top_final.png)
 
-The design is **signed off** at both levels on the tenth pass: one
-`make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit cfc689c
-("make signoff: the tile's sign-off beside the engine's flow, the checks
-beside the engine's sign-off"), with an empty build folder and an empty
-HOME, built both levels to GDS and ended with exit status 0:
+Release 1.1 is **signed off** at all three configurations; its release bars are
+not all in at this commit. One
+`make signoff SIGNOFF_ARGS=--record NUM_CORES=8` in a fresh clone of commit
+1017d1d, with an empty build folder and an empty HOME, built the tile, the
+engine (the tenth pass), the port ECO and the ECO's views in 5 h 50 min,
+and ended with exit status 0:
 
-- `kabru_tile`: SIGNOFF PASS, 27 checks, its goal included
-  (runs/excerpts/top_tenth_pass_tile.txt).
-- `kabru_me`: SIGNOFF PASS, 29 checks, goals included
-  (runs/excerpts/top_tenth_pass.txt). Its record is committed in
-  runs/signoff.csv.
-- After it, on the same build, both levels passed the release bars against
-  that record: `kabru_tile` 28 checks, `kabru_me` 30 checks
-  (runs/excerpts/top_tenth_pass_tile_release.txt,
-  runs/excerpts/top_tenth_pass_release.txt).
+- `kabru_tile`: SIGNOFF PASS, 27 checks with its goal
+  (runs/excerpts/release11_tile_record.txt).
+- `kabru_me`: SIGNOFF PASS, 29 checks with its goals
+  (runs/excerpts/release11_me_record.txt).
+- `kabru_me_ports`, the port ECO: SIGNOFF PASS, 30 checks with its goals.
+  It added 131 cells and routed 259 nets again, and its ports, pins,
+  outline, clock tree, logic and placement are those of the engine's final
+  database (runs/excerpts/release11_ports_record.txt).
 - Every project check that `make checks` runs passed on the same build:
-  flat timing in both modes at every corner, the tile views against flat
-  timing at SS and FF, the rotator, the figures of both levels (SLVT share,
-  utilization, outline, skew and insertion), the cell census, the scan
-  flush of every chain and the four-state check
-  (runs/excerpts/top_tenth_pass_checks.txt).
+  flat timing in both modes at every corner, the tile views and the
+  engine's views against flat timing (both modes, SS, TT and FF), the
+  rotator, the figures of both levels, the cell census, the scan flush of
+  every chain and the four-state check (runs/excerpts/release11_checks.txt).
+- On the same build the release bars then passed at each configuration
+  that had ended at this commit: `kabru_tile` 28 checks
+  (runs/excerpts/release11_tile_release.txt). The engine's and the ECO's
+  release runs were still going.
 
-The tenth pass differs from the ninth in one design change: the tile's
-clock port drives a single buffer beside its pin, so that the tile's view
-states the pin's load as one buffer input and no longer puts the tile's
-clock up to 2.9 ps late at the engine (runs/tile_views.rst, "Clock pin").
-The view check, which the ninth pass failed by 0.003 ps, now agrees within
-2.4 ps. Hold at FF passes by only +0.4 ps (see "Open items").
+Each record run wrote the figures already committed in runs/signoff.csv.
+The tile's, the engine's and the ECO's final databases, and the ECO's six
+Liberty views, have the same bytes as those of the earlier runs (runs/release.rst, "Release 1.1").
 
-Release 1.1 adds a port ECO on the tenth pass's signed-off engine
+The tenth pass, which is the engine under the ECO, differs from the ninth in
+one design change: the tile's clock port drives a single buffer beside its
+pin, so that the tile's view states the pin's load as one buffer input and
+no longer puts the tile's clock up to 2.9 ps late at the engine
+(runs/tile_views.rst, "Clock pin"). Hold at FF passes by only +0.4 ps (see
+"Open items").
+
+The port ECO works on the tenth pass's signed-off engine
 (runs/top_ports.rst). Every port whose net inside the engine holds more than
 0.75 fF of wire, or reaches more than one pin, now drives one buffer at its
 pin (127 ports), so that the engine's Liberty states each port as the chip's
-driver sees it, and the engine's views are written from flat timing, one for
-each sign-off mode. `make top-ports` builds it from the engine's final
-database into `build/kabru_me_ports`, and `signoff/kabru_me_ports.toml`
-signs it off with the same limits, frozen against that database:
+driver sees it. The engine's views are written from flat timing, one for
+each sign-off mode and corner. `make top-ports` builds the ECO from the
+engine's final database into `build/kabru_me_ports`, and
+`signoff/kabru_me_ports.toml` signs it off with the same limits, frozen
+against that database. The port view check passes on the ECO's views,
+within 1.8 ps at every port, and fails on the tenth pass's own views, its
+bad input, by up to 846 ps (runs/excerpts/top_ports_view_check.txt).
 
-- `kabru_me_ports`: SIGNOFF PASS, 30 checks with its goals (131 cells
-  added, 259 nets routed again; ports, pins, outline, clock tree, logic and
-  placement unchanged), in a clone at commit cb5f08c with the tenth pass's
-  build (runs/excerpts/top_ports_signoff.txt). Its record is committed in
-  runs/signoff.csv.
-- Flat timing in both modes at every corner, the rotator, the figures, the
-  scan flush and the tile views against flat timing (both modes, SS, TT and
-  FF) pass on it (runs/excerpts/top_ports_checks.txt,
-  runs/excerpts/top_ports_tile_views.txt).
-- The port view check passes on the ECO's views, within 1.8 ps at every
-  port in both modes at SS, TT and FF, and fails on the tenth pass's own
-  views, its bad input (runs/excerpts/top_ports_view_check.txt).
-- The release bars pass on the ECO against that record, 31 checks
-  (runs/excerpts/top_ports_release.txt).
-- `make handoff-pack` packs the ECO with six engine Liberty files, and its
-  read and GDS checks pass (runs/excerpts/top_ports_handoff.txt).
-- The engine's own configuration, whose shared part now stands in
-  `signoff/kabru_me_common.toml`, still passes the release bars on the
-  tenth pass (30 checks, runs/excerpts/top_tenth_pass_release_common.txt).
-
-**Integration takes the ECO's engine**, `build/kabru_me_ports`, which
-`make handoff` packs. Release 1.1 is not complete at this commit: one `make signoff`
-from a fresh clone of 1017d1d has built the tile, the engine, the ECO and
-its views, and signed off all three configurations with the record (tile 27
-checks, engine 29, ECO 30 with its goals), but its last check and the
-release bars of the engine and the ECO were still running
-(runs/release.rst, "Release 1.1").
+**Integration takes the ECO's engine**, `build/kabru_me_ports`, with the
+tile, which `make handoff` packs. Its read and GDS checks pass on the
+Release 1.1 build (21 items, runs/excerpts/release11_handoff.txt).
 
 RTL is frozen at commit "Top: per-bank select copies, a reference-row
 register". Its one later change, the rotator's copy buffers, answers the
 rtl check's report on the third pass. Any further change needs a reason
 from a report, a review or a failing test, and coverage runs in CI.
 
-Figures are from the tenth pass (the flow of commit cfc689c, built by
-`make signoff`; runs/top_closure.rst, "Tenth pass"), and the port ECO's rows
-from its runs on that build at the commits they name (runs/top_ports.rst).
+Figures are from the Release 1.1 build: one `make signoff` in a fresh clone
+of commit 1017d1d (runs/release.rst, "Release 1.1"). Its tile and engine are
+the tenth pass byte for byte (the flow of commit cfc689c;
+runs/top_closure.rst, "Tenth pass"), and "same run" in a row means that
+build's record runs and checks. The port ECO's rows are from its record run
+and checks in that build (runs/top_ports.rst).
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -115,11 +104,17 @@ from its runs on that build at the commits they name (runs/top_ports.rst).
 | rotator | reported | worst setup +46.8 ps (flat, into u_tile_7), longest bank-to-tile net 301.61 um | checks/rotator.tcl on the tenth pass |
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the tenth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py on the tenth pass |
-| port ECO: cells added, nets routed again | the selected ports and their repair | 131 (127 port buffers, 4 slew buffers), 259 | port ECO record run (commit cb5f08c), sign-off goals |
-| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release bars pass (31 checks) | port ECO record run; release run at 2dfa574 |
-| engine views against flat timing at every port | within 5 ps, both modes, SS, TT and FF | port ECO's views: within 1.8 ps; tenth pass's own views: up to 846 ps (the check's bad input) | checks/port_views.tcl at 29c5e4e |
+| port ECO: cells added, nets routed again | the selected ports and their repair | 131 (127 port buffers, 4 slew buffers), 259 | port ECO record run, Release 1.1 build, sign-off goals |
+| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release run going at this commit | port ECO record run and release run, Release 1.1 build |
+| engine views against flat timing at every port | within 5 ps, both modes, SS, TT and FF | port ECO's views: within 1.8 ps; tenth pass's own views: up to 846 ps (the check's bad input) | checks/port_views.tcl, Release 1.1 build; the bad input at 29c5e4e |
 
 ## Earlier signed-off builds
+
+The tenth pass alone, the engine without the port ECO, was signed off from
+a fresh clone of commit cfc689c, with the record (tile 27 checks, engine 29)
+and the release bars (tile 28, engine 30) and every project check of its
+time (runs/excerpts/top_tenth_pass.txt and the excerpts beside it). Its
+databases are those that the Release 1.1 build made again byte for byte.
 
 Release 1.0 is the design at commit e809b28, signed off from a fresh clone
 (runs/release.rst), with its record of figures committed at 1333817. It
@@ -199,13 +194,6 @@ beside it).
 
 What is not met stands in `signoff/pending`, one row each with its figure.
 The file is empty for the release run. Besides it:
-
-- Release 1.1 has not been built by one `make signoff` from a fresh clone.
-  The port ECO, its views, its sign-off, its release bars and the checks on
-  it ran in a clone that holds the tenth pass's build, with the ECO's first
-  round by an earlier form of its script (runs/top_ports.rst, "What was
-  run"). Such a run, of about six and a half hours by the stage times seen
-  so far, is the next step.
 
 - Top mutant 106 (the search control's second waiting entry) survives, a
   listed miss of the bench, and `make internal-checks-mutants` fails on it.
