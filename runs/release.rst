@@ -160,7 +160,7 @@ Build
 
 ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran in a fresh clone of
 commit 1017d1d, with an empty build folder under /var/cache and an empty
-HOME, from 20:17. It built the tile to GDS and its
+HOME, from 20:17 to 02:08 (5 h 50 min) and ended with exit status 0. It built the tile to GDS and its
 views, the engine (the tenth pass), the port ECO and the ECO's six views,
 signed off all three configurations with the record, and ran every project
 check:
@@ -181,7 +181,7 @@ check:
      - SIGNOFF PASS, 30 passed with its goals (frozen: 8 of 8)
      - runs/excerpts/release11_ports_record.txt
    * - project checks, three at a time
-     - every check passed that had ended at this commit; the engine's scan flush was still running
+     - all passed: flat timing in both modes at SS, TT and FF (setup +20.1 ps at SS, hold +0.4 ps at FF); tile views within 2.4 ps; engine views within 1.8 ps at every port; rotator +46.8 ps, 301.61 um; figures; cell census; scan flush of 4 and 37 chains; four-state
      - runs/excerpts/release11_checks.txt
 
 Every record run wrote the figures already committed in runs/signoff.csv,
@@ -215,6 +215,11 @@ threads each:
    * - ``signoff run signoff/kabru_me_ports.toml --release``
      - running at this commit
      - runs/excerpts/release11_ports_release.txt
+
+``make handoff`` then ran on the same build (4 min). Every stage was
+current, it packed the tile and the ECO's engine with its six Liberty files,
+and its read and GDS checks passed, 21 items, with the same slacks as on the
+earlier pack (runs/excerpts/release11_handoff.txt).
 
 Earlier runs
 ------------
@@ -273,7 +278,6 @@ Not done
 
 - CI passed 12 of 12 steps in 1,139 s on a fresh clone of 0db8a25, with
   sign-off and view runs beside it.
-- At this commit the engine's scan flush, the last step of the one
-  ``make signoff`` above, and the release bars of the engine and the ECO
-  were still running.
+- At this commit the release bars of the engine and the ECO were still
+  running.
 
