@@ -216,10 +216,10 @@ threads each:
      - running at this commit
      - runs/excerpts/release11_ports_release.txt
 
-``make handoff`` then ran on the same build (4 min). Every stage was
-current, it packed the tile and the ECO's engine with its six Liberty files,
-and its read and GDS checks passed, 21 items, with the same slacks as on the
-earlier pack (runs/excerpts/release11_handoff.txt).
+``make handoff`` then ran on the same build (4 min), with the built stages
+marked old (make -o), as ``make signoff`` does. It packed the tile and the
+ECO's engine with its six Liberty files, and its read and GDS checks passed,
+21 items, with the same slacks as on the earlier pack (runs/excerpts/release11_handoff.txt).
 
 Earlier runs
 ------------
