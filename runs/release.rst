@@ -210,10 +210,10 @@ threads each:
      - SIGNOFF PASS, 28 passed
      - runs/excerpts/release11_tile_release.txt
    * - ``signoff run signoff/kabru_me.toml --release``
-     - running at this commit
+     - SIGNOFF PASS, 30 passed
      - runs/excerpts/release11_me_release.txt
    * - ``signoff run signoff/kabru_me_ports.toml --release``
-     - running at this commit
+     - SIGNOFF PASS, 31 passed
      - runs/excerpts/release11_ports_release.txt
 
 ``make handoff`` then ran on the same build (4 min), with the built stages
@@ -278,6 +278,6 @@ Not done
 
 - CI passed 12 of 12 steps in 1,139 s on a fresh clone of 0db8a25, with
   sign-off and view runs beside it.
-- At this commit the release bars of the engine and the ECO were still
-  running.
+- The layout picture in the README is of the tenth pass's engine. No
+  picture of the ECO was drawn; it differs by 131 cells.
 

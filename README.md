@@ -10,8 +10,7 @@ spine of twenty SRAMs, the rotator, the reduction and the control
 
 ![routed engine, tenth pass, on which Release 1.1 adds 131 port and slew buffers](runs/top_final.png)
 
-Release 1.1 is **signed off** at all three configurations; its release bars are
-not all in at this commit. One
+Release 1.1 is **signed off** at all three configurations. One
 `make signoff SIGNOFF_ARGS=--record NUM_CORES=8` in a fresh clone of commit
 1017d1d, with an empty build folder and an empty HOME, built the tile, the
 engine (the tenth pass), the port ECO and the ECO's views in 5 h 50 min,
@@ -31,9 +30,9 @@ and ended with exit status 0:
   rotator, the figures of both levels, the cell census, the scan flush of
   every chain and the four-state check (runs/excerpts/release11_checks.txt).
 - On the same build the release bars then passed at each configuration
-  that had ended at this commit: `kabru_tile` 28 checks
-  (runs/excerpts/release11_tile_release.txt). The engine's and the ECO's
-  release runs were still going.
+  against that record: `kabru_tile` 28 checks, `kabru_me` 30,
+  `kabru_me_ports` 31 (runs/excerpts/release11_tile_release.txt,
+  release11_me_release.txt, release11_ports_release.txt).
 
 Each record run wrote the figures already committed in runs/signoff.csv.
 The tile's, the engine's and the ECO's final databases, and the ECO's six
@@ -105,7 +104,7 @@ and checks in that build (runs/top_ports.rst).
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the tenth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py on the tenth pass |
 | port ECO: cells added, nets routed again | the selected ports and their repair | 131 (127 port buffers, 4 slew buffers), 259 | port ECO record run, Release 1.1 build, sign-off goals |
-| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release run going at this commit | port ECO record run and release run, Release 1.1 build |
+| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release bars pass (31 checks) | port ECO record run and release run, Release 1.1 build |
 | engine views against flat timing at every port | within 5 ps, both modes, SS, TT and FF | port ECO's views: within 1.8 ps; tenth pass's own views: up to 846 ps (the check's bad input) | checks/port_views.tcl, Release 1.1 build; the bad input at 29c5e4e |
 
 ## Earlier signed-off builds
