@@ -276,8 +276,8 @@ of the tenth pass ran again.
 Not done
 --------
 
-- CI passed 12 of 12 steps in 1,139 s on a fresh clone of 0db8a25, with
-  sign-off and view runs beside it.
+- CI was run by hand last on a fresh clone of 0db8a25 (12 of 12 steps in
+  1,139 s, with sign-off and view runs beside it), not on 1017d1d.
 - The layout picture in the README is of the tenth pass's engine. No
   picture of the ECO was drawn; it differs by 131 cells.
 
