@@ -52,8 +52,9 @@ Register ring
 
 The node answers to node number 6'h01 on the ring. Every access that it
 serves returns exactly one reply packet, with the error bit set when the
-access failed. A ring master may therefore count replies. A start while a
-bracket runs is refused and flagged in ``STATUS``, and software should poll
+access failed, unless ``ring_rst_n`` discards it. A ring master that is
+reset with the node may therefore count replies. A start while a bracket
+runs is refused and flagged in ``STATUS``, and software should poll
 ``STATUS`` for busy before starting the next bracket. The ring runs at
 100 MHz, and its ports have 4 ns of the period outside the engine.
 
@@ -69,6 +70,10 @@ held low in functional mode.
 
 Clocks
 ------
+
+In functional mode ``clk`` may run at any period from 1.0 ns to 13 ns
+(Kabru-ME specification, Clocks), and ``ring_clk`` runs at 10 ns. Neither
+clock may stop in functional mode.
 
 ``clk`` enters on M5 at x = 294.060 um of the south edge, between the second
 and third tiles of the south row, and ``ring_clk`` on M5 at x = 554.412 um,
@@ -579,3 +584,6 @@ Estimated or unchecked
   outputs up to 20 ps early. The engine's views do not carry it, since they
   are written from flat timing, and flat timing passes.
 - The kit has no antenna rules, so antennas are not checked.
+- The bench runs ``clk`` at 1.0 ns only. The longer periods up to 13 ns rest
+  on the crossings' design and the minimum reset lengths, and have not been
+  simulated.

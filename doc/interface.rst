@@ -26,7 +26,7 @@ Ports
      - in
      - 1
      - 
-     - engine clock, 1.0 GHz in functional mode, 100 MHz in shift
+     - engine clock, at most 1.0 GHz in functional mode, 100 MHz in shift
    * - ``rst_n``
      - in
      - 1
@@ -291,7 +291,8 @@ ordinary, and the sticky ``start_refused`` flag is set in ``STATUS``.
 ``ring_in_ready`` is low while the ring domain is in reset, including the
 cycles of its synchroniser's release, and while the node holds a packet it
 cannot pass on. The node serves one access at a time. Packets are never
-dropped or duplicated by the node.
+dropped or duplicated by the node, except that ``ring_rst_n`` discards the
+access it holds and the packet in its output register.
 
 Node timing
 -----------
@@ -309,10 +310,10 @@ while it is empty and out of reset.
        packet every two ``ring_clk`` cycles
    * - ``CONTROL`` write with ``START`` set
      - leaves once the start request has been raised toward the ``clk``
-       domain (the second cycle, or after the previous start handshake has
-       finished)
+       domain (the second cycle, or at the latest the fifth while the
+       previous start handshake finishes, with ``clk`` at 1 GHz)
    * - ``STATUS`` read
-     - about four ``ring_clk`` cycles after acceptance, with ``clk`` at 1 GHz
+     - leaves in the fifth cycle after acceptance, with ``clk`` at 1 GHz
 
 A ``START`` seen while the ``clk`` reset flag is up, or when the flag rises
 while the ``START`` is held, gets an error reply with the written data and
@@ -346,8 +347,9 @@ Registers
      - R
      - 0
      - bit 0 busy, bit 1 ``start_refused`` (sticky), bit 2 ``framing_error``
-       (sticky), bits 5:4 level being searched, bits 31:16 vectors sent in
-       this bracket
+       (sticky), bits 5:4 level whose requests are being issued (the next
+       level once the coarser level's last vector is in its field, 0 when
+       idle), bits 31:16 vectors sent since the last accepted start
    * - 0x08
      - ``FRAME``
      - RW
@@ -396,6 +398,15 @@ Where requests meet
      - outcome
    * - ``START`` written while a bracket runs
      - refused, ``start_refused`` set, the running bracket goes on
+   * - ``START`` accepted as a bracket ends
+     - judged in the ``clk`` cycle after the start reaches the ``clk``
+       domain, which is the third ``clk`` edge after the ``ring_clk`` edge
+       that follows acceptance. The start is taken if that cycle begins at or
+       after the second ``clk`` edge after the handshake of the bracket's last
+       vector on ``vec_*``, and refused otherwise. With ``clk`` at 1 GHz a
+       ``START`` accepted less than 11 ns before that handshake starts a new
+       bracket, and one accepted more than 11 ns before is refused. Near
+       11 ns the synchronisers decide, and ``STATUS`` shows which.
    * - settings written while a start is crossing
      - the crossing carries the values held when ``START`` was accepted, and
        the write lands in the shadow for the next start

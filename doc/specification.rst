@@ -200,8 +200,8 @@ first. A block of 47 beats with ``win_tlast`` on the last is well formed.
   searched with whatever its banks held, and its vector has the framing error
   flag set.
 - A block that closes at beat 47 without ``win_tlast`` is long. It is searched
-  and flagged, and the following beats are accepted and dropped up to and
-  including the next ``win_tlast``.
+  and flagged, and the following beats are accepted, while an issued request
+  has no window, and dropped up to and including the next ``win_tlast``.
 - Any malformed block sets the sticky ``framing_error`` flag.
 
 A short or long window therefore costs one flagged block. A window that loses
@@ -229,9 +229,11 @@ The window writer holds ``win_tready`` low:
   well-formed block always has ``S(n) = L(n) + 4``
 - for a block's first beat, until its set's previous search has issued its
   last read, ``S(n-2) + 63``
-- for a block's first beat, while the vector queue could not hold the vectors
-  of the blocks already accepted and this one
-- while no issued request is waiting for its window
+- for a block's first beat, while four blocks whose first beat has been
+  accepted have no vector in the ``vec_*`` output register yet. A vector that
+  enters the register frees its place from the third edge after.
+- while no request taken on ``req_*`` at least three cycles before is waiting
+  for its window
 - while the ``clk`` domain is in reset, and during its release
 
 A well-formed block's vector is valid on ``vec_*`` exactly 78 cycles after
@@ -281,6 +283,11 @@ Clocks
      - 10 ns, asynchronous to ``clk``
      - 10 ns
      - ring node and shadow registers
+
+The engine is timed with ``clk`` at 1.0 ns, but in functional mode ``clk``
+may run at any period from 1.0 ns to 13 ns. Every crossing is a level
+handshake through two-flop synchronisers, and the minimum reset lengths
+below hold up to 13 ns. Both clocks run without stopping in functional mode.
 
 Resets
 ------

@@ -73,6 +73,11 @@ runs/top_closure.rst, "Tenth pass"), and "same run" in a row means that
 build's record runs and checks. The port ECO's rows are from its record run
 and checks in that build (runs/top_ports.rst).
 
+The SRAMs have a typical view only, which the SDC derates by 10% at every
+corner. The SRAMs' power and the timing of every SRAM path are therefore
+estimates. The engine's worst setup path at SS and worst hold path at FF
+are not SRAM paths (runs/excerpts/top_ports_worst_paths.txt).
+
 | target | specification | measured | source |
 |---|---|---|---|
 | block period | 64 cycles | 64 | bench workload run (tenth pass, top record run) |
@@ -86,25 +91,25 @@ and checks in that build (runs/top_ports.rst).
 | tile setup at SS, hold at FF | 0 ps or better | +20.1 ps, +15.2 ps | tenth pass, tile record run |
 | tile IR drop, DRC, LVS, routing | 1%, clean | pass | same run |
 | tile power, workload bracket | reported | 10.12 mW | same run |
-| top setup at SS | 0 ps or better | +20.5 ps | tenth pass, top record run |
-| top hold at FF and TT | 0 ps or better | +0.4 ps at FF, +8.2 ps at TT (+11.2 ps at SS) | same run |
+| top setup at SS | 0 ps or better | +20.5 ps (SRAM paths estimated) | tenth pass, top record run |
+| top hold at FF and TT | 0 ps or better | +0.4 ps at FF, +8.2 ps at TT, +11.2 ps at SS (SRAM paths estimated) | same run |
 | top clocks: port registers within 50 ps of the mean, clock-pin slew 60 ps at TT | sign-off check | 42.1 ps at SS, 45.8 ps | same run |
 | top data slew | 320 ps at SS | met at every corner | same run |
 | top IR drop | 2% | 1.60% | same run |
 | top DRC, LVS, antennas | clean | DRC and LVS pass; the kit has no antenna rules | same run |
 | top routing | no marker | none | same run |
 | top equivalence to synthesis, RTL comparison | proved | both pass | same run |
-| top power, workload bracket | reported | 198.1 mW (tiles at 10.12 mW each) | same run |
+| top power, workload bracket | reported | 198.1 mW, an estimate, of which the SRAMs' 92.5 mW rests on their typical view (tiles at 10.12 mW each) | same run |
 | top outline | from the floorplan | 600.00 x 267.30 um (160,380 um2), 8.0% standard-cell utilization | checks/design_figures.tcl on the tenth pass |
 | top clock insertion (clk, SS) | balanced | 405.5 to 654.6 ps | same script |
 | SLVT share | at most 25% per level | tile 0.13% (35 of 27,129 cells); top 0.81% (334 of 41,365) | same script |
-| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +20.1 ps at SS, hold +0.4 ps at FF | checks/flat_timing.tcl on the tenth pass |
+| flat timing across the hierarchy | 0 ps or better | pass at every mode and corner: func setup +20.1 ps at SS, hold +0.4 ps at FF (SRAM paths estimated) | checks/flat_timing.tcl on the tenth pass |
 | tile views against flat timing | within 5 ps | 2.4 ps at SS, 1.5 ps at TT, 0.9 ps at FF, in both modes, 80 paths each | checks/view_correlation.tcl on the tenth pass |
 | rotator | reported | worst setup +46.8 ps (flat, into u_tile_7), longest bank-to-tile net 301.61 um | checks/rotator.tcl on the tenth pass |
 | scan flush | every chain shifts | tile 4 chains of 452 to 454 flops; top 37 chains of 177 to 1,033 flops (18,819), routed | checks/scan_flush.py on the tenth pass |
 | four-state check after reset | no unknown control output | pass | checks/four_state.py on the tenth pass |
 | port ECO: cells added, nets routed again | the selected ports and their repair | 131 (127 port buffers, 4 slew buffers), 259 | port ECO record run, Release 1.1 build, sign-off goals |
-| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps; release bars pass (31 checks) | port ECO record run and release run, Release 1.1 build |
+| port ECO: setup at SS, hold at FF, TT, SS | 0 ps or better | +20.5 ps, +0.4 ps, +8.2 ps, +11.2 ps (SRAM paths estimated); release bars pass (31 checks) | port ECO record run and release run, Release 1.1 build |
 | engine views against flat timing at every port | within 5 ps, both modes, SS, TT and FF | port ECO's views: within 1.8 ps; tenth pass's own views: up to 846 ps (the check's bad input) | checks/port_views.tcl, Release 1.1 build; the bad input at 29c5e4e |
 
 ## Earlier signed-off builds
