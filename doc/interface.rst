@@ -26,7 +26,8 @@ Ports
      - in
      - 1
      - 
-     - engine clock, at most 1.0 GHz in functional mode, 100 MHz in shift
+     - engine clock, 1.0 GHz in functional mode (any period from 1.0 ns to
+       13 ns), 100 MHz in shift
    * - ``rst_n``
      - in
      - 1
@@ -401,12 +402,15 @@ Where requests meet
    * - ``START`` accepted as a bracket ends
      - judged in the ``clk`` cycle after the start reaches the ``clk``
        domain, which is the third ``clk`` edge after the ``ring_clk`` edge
-       that follows acceptance. The start is taken if that cycle begins at or
-       after the second ``clk`` edge after the handshake of the bracket's last
-       vector on ``vec_*``, and refused otherwise. With ``clk`` at 1 GHz a
-       ``START`` accepted less than 11 ns before that handshake starts a new
-       bracket, and one accepted more than 11 ns before is refused. Near
-       11 ns the synchronisers decide, and ``STATUS`` shows which.
+       that loads the ``START``'s reply (the edge after acceptance, or up to
+       three edges later while the previous start handshake finishes). The
+       start is taken if that cycle begins at or after the second ``clk``
+       edge after the handshake of the bracket's last vector on ``vec_*``,
+       and refused otherwise. With ``clk`` at 1 GHz a ``START`` whose reply
+       leaves in the second cycle starts a new bracket if it was accepted
+       less than 11 ns before that handshake, and is refused if it was
+       accepted more than 11 ns before. Near 11 ns the synchronisers decide,
+       and ``STATUS`` shows which.
    * - settings written while a start is crossing
      - the crossing carries the values held when ``START`` was accepted, and
        the write lands in the shadow for the next start
